@@ -1,0 +1,148 @@
+Kolinsky-UDR reliability shim: design review
+============================================
+
+The plan of the shim was reviewed against the requirements alone, by working concrete cases through it in ordinary operation, at limits and mode changes, and against the budgets. A second review of the revised plan worked the protocol and the resets through cycle by cycle. Every fault found is listed below with its failing case, the fix now in the specification, and the testbench run or layout run that covers it. The testbench runs are named as in the testbench, and the layout runs by their records in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With a fixed read parity in the shard, a lone send accepted on the wrong parity waits one cycle for its read and is sampled at edge 10, past the 9-cycle bound.
+     - high
+     - An idle shard reads in any cycle. After a read at r the next read is at r + 2 or at r + 4 and later, never r + 3.
+     - latency (lone sends on both parities and after gaps of 1 to 3 cycles, at most 9 edges with empty queues)
+   * - 2
+     - A single request bus per side carries one request per cycle, and a send and an acknowledgment land on one side half the time, so each stream gets 0.75 per cycle.
+     - high
+     - Separate send and acknowledgment buses on each side.
+     - workload (send and acknowledgment rates of at least 99%)
+   * - 3
+     - The credit loops take about 4 cycles for queues and 8 to 10 for results, not 2. With 2-entry queues the accepted send rate falls to 0.60 to 0.78. One sweep can expire all four ways and needs four retransmit slots.
+     - high
+     - Depths from a queueing model (specification, section Flow control and depths): 6 queue entries and 8 result credits at eight shards, 12 and 12 at six. A sweep is issued only with four retransmit credits in every shard.
+     - workload at the chosen ``NUM_SHARDS``, sweep (a set with four expired deadlines and ``rtx_ready`` low)
+   * - 4
+     - A 2 x 2 SRAM stack walls in the shard's data channel. About 257 signals must cross 7 um strips that offer about 225 tracks.
+     - high
+     - SRAMs in one row along the shard's north edge as two facing pairs, with pin channels opening onto the logic. M5 crosses the macros.
+     - shard global route record in runs/ (congestion map and overflow)
+   * - 5
+     - With acknowledgments always served first, a send into a full window queued behind a backlog is overtaken by a later acknowledgment and returns SENT where acceptance order gives STALLED.
+     - medium
+     - Requests for one shard are applied in acceptance order, acknowledgment first on a tie. A younger request never overtakes an older one for the same shard.
+     - order (backlogged shard, send and acknowledgment on one key one cycle apart in both orders), the protocol models
+   * - 6
+     - One holding register behind a flopped ready drops a request when a stall begins, because ready for the next cycle was computed before the held request's shard was known.
+     - medium
+     - A two-entry skid buffer on each input, bypassed when empty, with ready high only while the second entry is free.
+     - backpressure (many keys hashed to one shard, every accepted tag returned exactly once)
+   * - 7
+     - A toggle handshake reset on one side creates or loses an edge, depending on how many writes came before. After a core reset the core may keep defaults, and after an APB reset it may load defaults in mid-traffic.
+     - medium
+     - A continuous level handshake that a reset can neither create nor lose. After either reset the whole configuration is sent again.
+     - reset_core, reset_apb (after one and after two writes, and in each cycle of a transfer), apb
+   * - 8
+     - SACK bits beyond ``next`` move ``oldest`` past ``next`` (oldest 100, next 104, PSN 102 with SACK 0xF gives 106). Every later send stalls and the entry never ages out.
+     - medium
+     - SACK bits at or beyond ``next`` are masked, so the window stays within 0 to 32.
+     - window (SACK bits beyond ``next``, also with ``oldest`` near 2^24 - 1), the protocol models
+   * - 9
+     - A transfer completes on the edge at which a reset arrives, because ready is still high while the input register takes its synchronous reset and drops the request.
+     - medium
+     - Ready falls before the logic is reset. The first fix forced ready low asynchronously, and second-review case 4 replaced it.
+     - reset_core, reset_apb (reset asserted at several points of a transfer, no handshake on or after the reset edge)
+   * - 10
+     - The one-cycle acknowledgment update misses the slow corner by 150 to 250 ps at LVT, with the offset subtract, 32-bit shift, leading-ones advance and way select in series (about 1,200 ps against 1,055).
+     - medium
+     - The compare stage computes each way's offset and shifted bitmap beside the key compare. The update stage only selects, merges and advances.
+     - shard timing record in runs/ (compare-to-update paths at the slow corner)
+   * - 11
+     - The top's IR share of 2% is likely exceeded over the SRAM rows, at about 1.9 W/mm2 against 2.7% expected at 1.6 W/mm2 with 50 um feed points, while a shard's own drop is about 0.2%.
+     - medium
+     - Split set to 0.5% in the shard and 2.5% in the top. M8 and M9 widened over the SRAM rows.
+     - IR-drop records in runs/ for both levels, with the sum per rail
+   * - 12
+     - At six shards the 2 x 2 stack needs 168 um of height, which a 5:1 die at 52% does not give.
+     - low
+     - Covered by fix 4. The SRAM row gives about 114 x 153 um at six shards.
+     - floorplan record in runs/ at the chosen ``NUM_SHARDS``, with the outline ratio checked by the floorplan check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - After an entry is evicted or dropped and its key is inserted again, the plan gives no first PSN, and the peer cannot tell that the sequence restarted.
+     - high
+     - The first PSN is ``{now, 12'h000}`` and the result is SENT_NEW, which tells the transport engine to restart the peer.
+     - window (insert, give-up, insert again), sweep (age-out, insert again), the protocol models
+   * - 2
+     - The meaning of ``ack_psn`` and the ends of the window are open, so an acknowledgment of exactly ``oldest`` or ``next`` can be taken or dropped, and the SACK bit numbering is off by one either way.
+     - medium
+     - ``ack_psn`` is the next expected PSN, accepted when ``oldest <= ack_psn <= next`` modulo 2^24, and ``ack_sack[i]`` is PSN ``ack_psn + i``.
+     - window (acknowledgments at both ends and one beyond each, across the 2^24 wrap), the protocol models
+   * - 3
+     - A slow sweep can miss a deadline forever. The 12-bit time wraps every 4,096 ticks, a passed deadline looks passed for only 2,048 of them, and a round longer than that can step over the window each time.
+     - high
+     - A sweep round is held under 2,048 ticks by capping the interval, and time stops while a due sweep waits for retransmit credits.
+     - sweep (largest interval at the smallest tick, ``rtx_ready`` held low, deadlines near the wrap)
+   * - 4
+     - Ready outputs forced low asynchronously from the reset port change in the middle of a neighbour's clock cycle and can make the neighbour's flops metastable.
+     - medium
+     - Ready falls from a flop after the synchronized reset assertion, and the logic behind it clears one edge later.
+     - reset_core, reset_apb (no handshake on or after the logic's reset edge), the clock-domain crossing check of sign-off
+   * - 5
+     - A reset of the sending domain of a crossing clears or reloads the holding register while the receiver is capturing it.
+     - medium
+     - Holding registers and synchronizer flops are not reset. The sender loads only when its ``req`` is low and its synchronized ``ack`` is low.
+     - reset_core, reset_apb, reset_both (a reset in each cycle of a transfer between the clocks)
+   * - 6
+     - A send delayed in the skid buffer and a younger acknowledgment for the same shard are dispatched in one cycle, and the shard applies the acknowledgment first because it treats a same-cycle pair as acknowledgment first.
+     - high
+     - The order bit ``snd_in_first`` tells the shard which of a same-cycle pair is older.
+     - order (send held by a credit, acknowledgment one cycle later on its key), the protocol models
+
+Found while deriving the specification
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With the sweep interval capped at exactly ``8 * TICK``, a round is exactly 2,048 ticks at the top. The variable wait inside the shard (up to 4 cycles and the read phase) can then make two visits of a set see ``now`` values 2,049 apart, which misses a passed deadline for one wrap.
+     - medium
+     - The cap is ``8 * max(TICK, 4) - 1`` cycles, which leaves 256 cycles of margin per round.
+     - sweep (largest interval at TICK 4, deadline placed at the last tick of a round)
+   * - 2
+     - With the give-up test written as ``retry == RETRY_LIMIT``, lowering RETRY_LIMIT below an entry's count lets it retransmit until its 4-bit count wraps, up to 16 more times.
+     - low
+     - The test is ``retry >= RETRY_LIMIT``.
+     - sweep (RETRY_LIMIT lowered while an entry has retried)
+   * - 3
+     - A core reset of 16 cycles (18.8 ns) ends before the APB side can finish a capture that started on a status ``req`` just before the reset (up to 3 ``pclk`` edges, 30 ns). The core then reloads the holding register under that capture.
+     - medium
+     - ``rst_n`` must stay low for at least 32 ``clk`` cycles.
+     - reset_core, reset_both (``rst_n`` of exactly 32 cycles in each cycle of a status transfer)

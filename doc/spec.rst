@@ -1,0 +1,345 @@
+Kolinsky-UDR reliability shim: specification
+============================================
+
+The shim keeps the reliability state of every destination of one 400G port of the NIC. It numbers each send with a packet sequence number (PSN), applies cumulative and selective acknowledgments, and requests a retransmit when a deadline passes. The state lives in ``NUM_SHARDS`` identical shards (8 planned, 6 accepted, 6 to 8 legal). Each shard is a 4-way set-associative table of 256 sets held in four ``fakeram_256x128`` SRAMs, one per way, so eight shards hold 8,192 destinations. The top (``udr_shim``) hashes each request to a shard and a set, dispatches it, runs the sweeper, and merges the shards' results onto the send-result and retransmit ports. An APB slave on its own clock holds the configuration.
+
+The block runs at 850 MHz (``clk``, 1.176 ns) at SS, 0.63 V, 100 C in ASAP7. It sustains one send and one acknowledgment per cycle on uniformly hashed keys with the sweeper running, and returns a send result at most 9 cycles after the request without contention. The ports, registers and every collision case are specified in the interface specification. Throughout, "edge n" counts clock edges from the edge that accepts a request (valid and ready both high).
+
+All sizes below are first estimates from the architecture and the kit views. They will be corrected from the first synthesis and the first placement, and figures that rest on the ``fakeram_256x128`` abstract or its typical-only timing model are estimates too.
+
+Entry and operations
+--------------------
+
+Each SRAM word holds one way of one set.
+
+============================================ ========= ======
+field                                        bits      width
+============================================ ========= ======
+valid                                        [0]       1
+key                                          [24:1]    24
+next PSN                                     [48:25]   24
+oldest unacknowledged PSN                    [72:49]   24
+SACK bitmap, bit i is PSN oldest + i         [104:73]  32
+retransmit deadline, in ticks                [116:105] 12
+retry count                                  [120:117] 4
+age, ``now[11:5]`` at the last activity      [127:121] 7
+============================================ ========= ======
+
+The fields sum to 1 + 3 x 24 + 32 + 12 + 4 + 7 = 128 bits, which is the SRAM width exactly. PSN arithmetic is modulo 2^24. The window of an entry is ``(next - oldest) mod 2^24`` and always lies between 0 and 32. A way is idle when its window is 0. The idle age of a way is ``(now[11:5] - age) mod 128``. ``now`` is the 12-bit timestamp of section Timestamp and sweeper.
+
+Send
+~~~~
+
+* Hit (valid and all 24 key bits equal), window below 32: the result is SENT with PSN ``next``, and ``next`` is incremented. When the window was 0, the deadline is armed at ``now + timeout`` (mod 4096). The age is set to ``now[11:5]``.
+* Hit, window 32: the result is STALLED with PSN 0 and the entry is unchanged.
+* Miss: the entry is written into the lowest-numbered invalid way, or else into the idle way with the largest idle age (ties to the lowest way). The new entry has ``oldest = P0``, ``next = P0 + 1``, an empty bitmap, deadline ``now + timeout``, retry count 0 and age ``now[11:5]``, where ``P0 = {now[11:0], 12'h000}``. The result is SENT_NEW with PSN P0. SENT_NEW tells the transport engine that the peer must restart its expected PSN at P0.
+* Miss with no invalid and no idle way: the result is NO_ENTRY with PSN 0 and nothing changes.
+
+The first PSN is taken from the timestamp so that a destination that was evicted and inserted again starts far from its earlier numbers. Two insertions of one key 4,096 ticks apart get the same P0, which the peer sees only if it kept the old connection for that long.
+
+Acknowledgment
+~~~~~~~~~~~~~~
+
+``ack_psn`` is the next PSN that the receiver expects, and ``ack_sack[i]`` set means PSN ``ack_psn + i`` has been received.
+
+* Miss: nothing changes and the drop is counted (ACK_DROPS).
+* Hit with ``d = (ack_psn - oldest) mod 2^24`` above the window: nothing changes and the drop is counted. The accepted range is therefore ``oldest <= ack_psn <= next`` in modulo order.
+* Hit inside the window:
+
+  * ``b1 = (bitmap >> d) | (ack_sack & mask(window - d))``, where ``mask(n)`` has its low n bits set (n from 0 to 32) and a shift by 32 gives 0.
+  * ``t`` is the number of trailing ones of ``b1``, at most ``window - d``.
+  * ``oldest' = ack_psn + t`` and ``bitmap' = b1 >> t``.
+  * When ``oldest'`` differs from ``oldest``, the deadline is re-armed at ``now + timeout`` and the retry count is cleared.
+  * The age is set to ``now[11:5]`` in every case, so an accepted acknowledgment without progress only refreshes the age and the bitmap.
+
+The mask drops SACK bits at or beyond ``next``, so ``oldest`` never passes ``next`` and the window never exceeds 32. Bitmap bits at or beyond the window stay 0, because a send only extends the window by a 0 bit. An acknowledgment with ``ack_psn = next`` empties the window and ignores every SACK bit.
+
+Sweep
+~~~~~
+
+One sweep visits one set in every shard. For every way ``w`` of the set:
+
+* Valid, window above 0 and deadline passed (``(now - deadline) mod 4096 < 2048``): when the retry count has reached RETRY_LIMIT (``retry >= RETRY_LIMIT``), the way is invalidated and the give-up is counted (GIVEUPS). Otherwise a retransmit of ``(key, oldest)`` is queued, the retry count is incremented and the deadline is re-armed at ``now + timeout``.
+* Valid, window 0 and idle age above AGE_LIMIT: the way is invalidated without a count.
+
+The retransmits of one sweep leave the shard in way order 0 to 3. With RETRY_LIMIT at 0 an entry is dropped at its first expiry and never retransmitted. At the default of 7 an entry is retransmitted 7 times and dropped at its eighth expiry. We compare with ``>=`` rather than equality, because RETRY_LIMIT can be lowered while entries hold higher counts, and with equality those entries would retransmit until their 4-bit count wrapped.
+
+Status codes
+~~~~~~~~~~~~
+
+Every send returns one result with one of four status codes (SENT, STALLED, NO_ENTRY, SENT_NEW). Their encoding is given in the interface specification, section Send result.
+
+Hash
+----
+
+The top computes the set and the shard from the key between edges 0 and 1::
+
+    set[7:0] = key[7:0] ^ key[15:8] ^ key[23:16]
+    mix[7:0] = key[15:8] ^ {key[3:0], key[7:4]} ^ {key[20:16], key[23:21]}
+    shard    = (mix * NUM_SHARDS) >> 8
+
+The entry keeps the full key, so the hash only spreads load and never aliases two keys. ``mix`` is uniform over its 256 values. The map from key to (set, mix) has rank 15 over GF(2), not 16, because both rotated terms have even weight. The one lost degree of freedom is ``parity(mix) = parity(set)``, so for a given set only 128 values of ``mix`` occur.
+
+=========== ========================== ================================ ===================================
+shards      shard                      share of ``mix`` values          set balance inside one shard
+=========== ========================== ================================ ===================================
+8           ``mix[7:5]``               32 each, exact                   exact (set and shard independent)
+7           ``(mix * 7) >> 8``         36 or 37 (max/min 1.028)         one parity up to 5.6% above the other
+6           ``(mix * 6) >> 8``         42 or 43 (max/min 1.024)         one parity up to 4.8% above the other
+=========== ========================== ================================ ===================================
+
+At six and seven shards a shard takes up to 2.8% more than the mean load, and within a shard the even-parity and odd-parity sets see slightly different key counts. Both effects are inside the queueing margins below, and the queueing model uses this hash.
+
+Order
+-----
+
+Requests bound for one shard are applied in the order in which the block accepted them, sends and acknowledgments together. When a send and an acknowledgment are accepted in the same cycle, the acknowledgment counts as the older. The top never lets a younger request overtake an older one bound for the same shard, and each shard keeps the arrival order of its two queues in an order FIFO of queue identifiers.
+
+A send can be accepted before an acknowledgment and still reach the hash register in the same cycle, for example when the send waited for a credit. The shard then receives both with ``snd_in_first`` set, which means the send is applied first. With ``snd_in_first`` clear the acknowledgment is applied first. Sweeps are internal and their order against requests is free. Results for different shards may leave in any order, and results for one shard leave in issue order, which is acceptance order.
+
+Top pipeline and latency
+------------------------
+
+========= ============================================================== ===============
+edge      register                                                       place
+========= ============================================================== ===============
+0         input register, entry 0 of the skid buffer                     centre column
+1         hash register with one-hot shard valid (dispatch)              centre column
+2         shard input register, at the shard's pins                      shard
+3         issue register, drives SRAM address, ``ce_in``, ``we_in``      shard
+4         SRAM read                                                      shard
+5         compare register (way hit, victim, acknowledgment offsets)     shard
+6         update register, drives ``snd_out_*`` and the write data       shard
+7         merge input register, SRAM write-back in the shard             centre column
+8         output register drives ``snd_rsp_*``                           centre column
+9         transport engine samples the result                            north neighbour
+========= ============================================================== ===============
+
+The bound of 9 cycles is met with no cycle to spare. Edges 1 to 2 and 6 to 7 are wire cycles of up to 340 um (section Floorplan) with little logic beyond repeaters. Dispatch and merge cannot be pipelined further without breaking the bound, and the shard stages cannot be split without breaking the forwarding. The bound holds on either cycle parity because the skid buffer, the shard queue and the merge buffer are bypassed when empty, and an idle shard issues in the cycle in which the operation arrives. The queueing model checks the lone send at three start edges of both parities and finds edge 9 each time.
+
+An acknowledgment takes the same path to the update register and ends in the shard. A retransmit leaves the shard's staging queue one edge after the sweep's update, enters the top's retransmit buffer one edge later and reaches ``rtx_*`` at the earliest three edges after the update.
+
+Shard pipeline
+--------------
+
+A shard completes at most one operation every two cycles. An operation that reads the SRAM at edge r writes it back at edge r + 3. The next read may be at r + 2 or at r + 4 and later, never at r + 1 or r + 3. With this rule the single port never sees a read and a write in one cycle, and an idle shard needs no fixed read phase. Back-to-back operations at r, r + 2, r + 4 write at r + 3, r + 5, r + 7, so the sustained rate is one operation per two cycles. After reads at r and r + 2 the next read is at r + 4 or r + 6, since r + 5 collides with the second write.
+
+A read at r + 2 of the set that the previous operation writes at r + 3 would return stale data. The update register therefore holds all four ways of its set, and when the compare stage's set matches it, the forwarded ways replace the SRAM output. Any later read sees the written data, so one bypass entry is enough. The SRAM model gives X when ``ce_in`` is low, so the compare stage only uses ``rd_out`` in the cycle after a read.
+
+The compare stage is the tight path. It holds the SRAM clock-to-output, the bypass mux, four 24-bit key compares, and hit and victim selection. To leave the update stage only a select, a merge and an advance, the compare stage also computes for every way the offset ``d``, the window check and the shifted bitmap ``bitmap >> d``. Compare and update are one cycle each and neither may be split.
+
+The arbiter issues from the order FIFO. A pending sweep is taken when no request waits, or when it has waited 4 cycles, and only when the shard's retransmit staging queue (4 entries, drained one per cycle without back-pressure) is empty.
+
+Flow control and depths
+-----------------------
+
+Each side of the centre column has its own send bus and acknowledgment bus, each broadcast with one valid per shard, so one send and one acknowledgment can be dispatched per cycle to any pair of shards. The sweeper has a third, narrow bus to all shards. The top keeps four credit counters per shard:
+
+============== ============================= ================================== ==============================
+credit         taken at                      returned when                      loop without queueing
+============== ============================= ================================== ==============================
+send queue     dispatch of a send            ``snd_pop`` reaches the top        4 cycles
+ack queue      dispatch of an acknowledgment ``ack_pop`` reaches the top        4 cycles
+result         dispatch of a send            the merge sends the result         8 cycles, 10 with waits
+retransmit     sweep issue, 4 at a time      a retransmit leaves on ``rtx_*``,  7 to 12 cycles
+                                             or ``swp_done`` for unused ones
+============== ============================= ================================== ==============================
+
+A send is dispatched only with a send-queue credit and a result credit for its shard, and only when no older request for that shard waits. Every send produces exactly one result, including STALLED and NO_ENTRY, and the result buffer in the merge has one entry per result credit, so a result is never lost although ``snd_rsp_valid`` has no ready. A sweep is issued to all shards at once, and only when every shard holds 4 retransmit credits, because one sweep can expire all four ways of a set.
+
+Each input port has a two-entry skid buffer whose ready is a flop that is high only while the second entry is free. A blocked head costs one accept cycle, so the accepted rate is roughly one minus the fraction of cycles in which a head is blocked. The merge takes one send result and one retransmit per cycle, oldest first by arrival at the merge, ties to the lower shard.
+
+Queueing model
+~~~~~~~~~~~~~~
+
+We sized the queues with a cycle model of these loops, the queueing model script in model/. It models the two skid buffers with their flopped readys, the dispatch rules with the order check, the four credit types with the loop delays above, each shard with its order FIFO, the read-phase rule and the sweep arbitration, and the merge with its single send-result and retransmit outputs. It drives one send and one acknowledgment every cycle on uniformly random 24-bit keys through the hash above, with ``rtx_ready`` always high. Table contents are not modelled. Instead each way of a swept set expires with a fixed chance, and 1.0 is the worst case for the retransmit credits. Each row is 39,000 measured cycles after 1,000 cycles of warm-up with a fixed seed. The table below was made by that script.
+
+========= ========= ========= ========= ========= ========= ========= ============ ========= ========= ========= =========
+shards    queue     result    sweep     expiry    send %    ack %     latency      queue pk  merge pk  rtx/100   stopped %
+========= ========= ========= ========= ========= ========= ========= ============ ========= ========= ========= =========
+8         2         2         64        1.0       65.37     83.15     9/11.1/24    4         4         50.0      0.0
+8         3         8         64        1.0       97.99     98.69     9/12.0/25    6         6         50.0      0.0
+8         4         8         64        1.0       99.81     99.88     9/13.1/26    6         7         50.0      0.0
+8         6         8         64        0.0       99.99     99.99     9/14.3/27    8         8         0.0       0.0
+8         6         8         64        1.0       99.99     99.99     9/14.3/27    8         8         50.0      0.0
+8         6         8         16        1.0       99.97     99.99     9/14.5/28    8         8         78.0      61.0
+8         8         12        64        1.0       100.00    100.00    9/14.4/26    8         7         50.0      0.0
+7         6         8         64        1.0       99.99     99.98     9/14.9/29    10        8         43.7      0.0
+7         12        12        64        1.0       100.00    100.00    9/16.9/32    9         10        43.7      0.0
+6         4         8         64        1.0       97.98     98.60     9/13.3/28    7         7         37.5      0.0
+6         6         8         64        1.0       99.82     99.93     9/15.7/31    10        9         37.5      0.0
+6         8         12        64        1.0       99.99     99.98     9/17.5/36    10        11        37.5      0.0
+6         12        12        64        0.0       100.00    100.00    9/18.8/38    12        11        0.0       0.0
+6         12        12        64        1.0       100.00    100.00    9/18.8/38    12        11        37.5      0.0
+6         12        12        16        1.0       100.00    100.00    9/18.2/36    13        11        72.4      51.7
+========= ========= ========= ========= ========= ========= ========= ============ ========= ========= ========= =========
+
+The columns are the shard count, the entries of each request queue, the result credits per shard, the sweep interval in cycles, the expiry chance, the accepted percentages, the send latency in edges from accept to sample (min/mean/max), the peak occupancy of one shard's order FIFO, the peak of the merge's send-result backlog over all shards, retransmits per 100 cycles and the share of cycles in which a due sweep waited for credits.
+
+We read the table as follows:
+
+* Two-entry queues with two result credits accept 65% of sends, which is the failure the loops cause when they are taken as two cycles. Three entries give 98.0% and four give 99.8% at eight shards.
+* At eight shards 6 queue entries and 8 result credits accept 99.99% of sends and acknowledgments. The result credits never run out at 8, so the loop of 8 to 10 cycles is covered.
+* At six shards each shard carries a third of an operation per cycle against its half, and the same 6 and 8 give 99.82%. 12 and 12 give 100.00% with a peak FIFO of 12.
+* With every way expiring at the default interval of 64 cycles, the retransmit port carries 0.5 per cycle at eight shards and sweeps never wait. At the fastest interval of 16 the sweeps demand 2 retransmits per cycle against 1, the credits throttle them and time stands still for 61% of cycles, while sends and acknowledgments keep 99.97% or better.
+* The mean send latency at full load is 14 to 19 edges and the worst seen is 38.
+
+We keep the depths of the architecture, which clear the 99% bar with margin:
+
+=========== ============== ============== ============== ================== ===================
+shards      send queue     ack queue      order FIFO     result credits     retransmit credits
+=========== ============== ============== ============== ================== ===================
+8           6              6              12             8                  4
+6 and 7     12             12             24             12                 4
+=========== ============== ============== ============== ================== ===================
+
+The result buffer in the merge has one entry per result credit and the retransmit buffer one per retransmit credit, for every shard.
+
+Timestamp and sweeper
+---------------------
+
+``now`` is a 12-bit counter that advances once every ``TICK_eff = max(TICK, 4)`` cycles. The default TICK of 850 makes a tick 1 us, the default TIMEOUT of 100 ticks 100 us, and an age unit of 32 ticks 32 us, so the default AGE_LIMIT of 16 ages out a way after 512 us to 544 us idle. The longest timeout is 2,047 ticks, which is 2.05 ms at the default tick and 157 ms at the largest TICK.
+
+The sweeper issues one sweep every ``SWEEP_INTERVAL_eff = min(max(SWEEP_INTERVAL, 16), 8 * TICK_eff - 1)`` cycles, counted only while time runs, and visits set ``sweep_ptr`` in every shard before incrementing the pointer. The default interval of 64 cycles gives a round of 256 x 64 = 16,384 cycles (19.3 us, 19 ticks), so a retransmit leaves at most 19 ticks after its deadline. A sweep takes one issue slot of 2 cycles every 64 cycles in every shard, 3.1% of its capacity. CTRL.sweep_enable at 0 stops sweeps while time keeps running.
+
+A deadline counts as passed for the 2,048 values of ``now`` from the deadline on, and then looks like a future one again because ``now`` wraps at 4,096. A sweep that visits a set less often than every 2,048 ticks can therefore step over the passed window on every round and never retransmit. We prevent this in two ways:
+
+* The interval is capped at ``8 * TICK_eff - 1`` cycles, so one round of 256 sweeps takes at most ``2048 * TICK_eff - 256`` running cycles. The 256 cycles of margin cover the variable delay between the top's issue and the shard's compare stage (a wait of up to 4 cycles and the read-phase rule), so two visits of a set always see values of ``now`` at most 2,048 apart. Any window of 2,048 passed values then contains a visit.
+* ``now`` and the tick counter hold still while a due sweep waits for retransmit credits, for example while ``rtx_ready`` is low. A stalled retransmit port stretches time instead of starving the sweep.
+
+A cap of exactly ``8 * TICK_eff`` would give a round of exactly 2,048 ticks at the top, and the delay inside the shard could then make a gap of 2,049 ticks, which misses a deadline for one wrap.
+
+Because ``now[11:5]`` wraps after 128 age units and AGE_LIMIT is at most 63, a sweep round of at most 64 units always sees an idle way while its idle age lies between AGE_LIMIT + 1 and 127.
+
+After a core reset ``now`` and ``sweep_ptr`` start at 0, and the first sweep is issued one interval after every shard has finished its table clear.
+
+Clocks, resets and crossings
+----------------------------
+
+* ``clk`` at 850 MHz drives every shard and the top's datapath. There is one tree per level, and the top's tree is built from the centre column.
+* ``pclk`` at 100 MHz is asynchronous to ``clk`` and drives only the APB slave and its half of the crossings, in the west column.
+* In scan shift both clocks run at 100 MHz with ``scan_en`` high.
+
+Each reset port enters a two-flop synchronizer in its own domain, with synchronous assertion and release (``udr_reset_sync``). The synchronizer output clears the ready flop of the domain at the next edge, and the rest of the domain is reset one edge later through a further flop. The ready output therefore falls from a flop, never asynchronously, and the logic behind it clears one edge after the ready has fallen. A transfer that completes in the edges before that is discarded by the reset. On release the same order holds. The ready flop may rise when the synchronizer releases, and the logic leaves reset at the same edge at which the first transfer can complete. The core reset reaches the shards through two more flops in the centre column.
+
+Configuration crosses from ``pclk`` to ``clk`` and status (the counters and core ready) from ``clk`` to ``pclk``. Each crossing is a four-phase level handshake that runs continuously:
+
+#. The sender loads its holding register only when its ``req`` is low and its synchronized ``ack`` is low, then raises ``req``.
+#. The receiver captures the holding register on the rising edge of its synchronized ``req`` and raises ``ack``.
+#. The sender lowers ``req`` on the synchronized ``ack``, and the receiver lowers ``ack`` on the synchronized ``req`` low.
+
+The holding registers and the synchronizer flops (``udr_sync``, two flops) are not reset, so a reset never changes data under a capture. ``req`` and ``ack`` are reset with their domain. Because the loop runs continuously, a reset of either side neither creates nor loses a transfer. It at most repeats one, and the whole configuration is sent again within one round. One round is four synchronized crossings of at most 3 edges each, about 6 pclk and 6 clk cycles or 67 ns. The core's configuration equals the APB registers at most two rounds after a write completes or after the later reset ends, and the interface specification allows 24 ``pclk`` cycles for it.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Both clocks must run during either reset.
+
+``rst_n`` must stay low for at least 32 ``clk`` cycles. The derivation:
+
+* The synchronizer sees a clean low after at most 2 edges, and the pulse then keeps its length through the ready flop, the logic flop and the two stages to the shards. Each stage needs only one edge in reset.
+* The top must see every shard's ``init_done`` low before it leaves reset. The shards enter reset 2 edges after the top's logic and their ``init_done`` reaches the top one edge later, which needs 4 cycles.
+* The status crossing sets the bound. When the core's ``req`` falls by reset just after it rose, the APB side may still capture on that ``req`` until 3 ``pclk`` edges later (synchronizer and edge detect), that is 30 ns or 25.5 ``clk`` cycles. The core must not reload its holding register before then, so its reset must last longer. 32 cycles (37.6 ns) leave 7.6 ns of margin, which also covers the two ``clk`` edges that the core's own synchronized ``ack`` needs when the capture did happen.
+
+``presetn`` must stay low for at least 4 ``pclk`` cycles. The synchronizer needs 2 of them. When the APB's configuration ``req`` falls by reset, the core captures within 3 ``clk`` edges (3.5 ns), far inside one ``pclk`` cycle.
+
+The table clear starts after release. Each shard writes all 256 sets of its four SRAMs to zero in 256 cycles and then raises ``init_done``. ``snd_req_ready`` and ``ack_ready`` stay low until every shard has done so, about 265 cycles after ``rst_n`` rises and at most 300.
+
+Floorplan
+---------
+
+The block is a 5:1 rectangle between the transport engine to the north and the receive pipeline to the south. The shards stand in one row, four west and four east of a centre column that holds the top's datapath. The west shards are mirrored so that every shard's pins face the centre. A narrow column at the west edge holds the APB slave and the ``pclk`` half of the crossings. The east edge has no pins.
+
+Shard
+~~~~~
+
+* SRAM area: four macros of 16.72 x 84.0 um, 4 x 1,404.5 = 5,618 um2.
+* Cell area: 22,000 cells, of which about 3,500 are scan flops of 0.365 um2 (``SDFHx1``) and the rest average about 0.12 um2. With taps that is about 3,450 um2.
+* At 52% utilization (cells, taps and macros over core area) the shard needs (5,618 + 3,450) / 0.52 = 17,440 um2.
+* Width: the SRAMs stand in one row along the shard's north edge as two facing pairs, MY and R0, around pin channels of 12 um. The ``fakeram_256x128`` pins are on M4 along its west edge, so the MY macro of a pair faces its R0 partner across the channel. The row is 4 x 16.72 + 2 x 12 = 90.9 um, and with 3.5 um of halo at each side the shard is 98 um wide.
+* Height: 17,440 / 98 = 178 um, of which 84 um is the SRAM row and about 92 um below it holds the logic.
+
+The read data pins (``rd_out``) sit at the south end of each macro's pin edge, near the mouth of the channel, and the address, enable and clock pins at its north end. The compare and write-data logic sits at the mouths of the pin channels, and the queues and control on the pin side along the shard's inner edge. The SRAMs block M1 to M4 only, so the shard's M5 crosses them. The shard's pins are on M4 along the inner edge, beside the logic.
+
+At six shards the same row fits a shard of about 114 x 153 um with the same area. The deeper queues of six shards add about 800 flops per shard (2% of its area), which the first synthesis will show.
+
+Block
+~~~~~
+
+=========================== ============ =======================================================
+item                        eight shards six shards
+=========================== ============ =======================================================
+shard                       98 x 178 um  114 x 153 um
+plain channels              6 x 12 um    4 x 12 um
+centre column               47 um        47 um
+west column                 15 um        15 um
+die                         920 x 184 um 794 x 159 um
+ratio                       5.0          5.0
+=========================== ============ =======================================================
+
+At eight shards the width is 15 + 8 x 98 + 6 x 12 + 47 = 918 um, rounded to 920, and the height is 178 + 2 x 3 = 184 um. The centre column of 47 x 178 um holds the top's 16,000 cells, about 3,000 um2 with the merge buffers (8 x 8 results of 42 bits and 8 x 4 retransmits of 48 bits, about 4,200 flops), at 36%. It is kept wide because every request and return bus turns in it and the north and south pins land on it. The west column carries the APB and scan pins, about 150 in all, and a few hundred flops.
+
+The request buses leave the centre on M6 over the shards, and each shard's return bus comes back separately. Repeaters sit in the plain channels about 110 um apart. The longest wire cycle is about 340 um, from the centre column to the pins of the outermost shard, and it is the path that the capacitance change hits hardest.
+
+Pins
+~~~~
+
+============================== ======= ==========================================
+interface                      edge    placement
+============================== ======= ==========================================
+``snd_req_*``, ``snd_rsp_*``   north   over the centre column, 85 pins
+``clk``, ``rst_n``             north   centre
+``ack_*``, ``rtx_*``           south   over the centre column, 132 pins
+APB, ``pclk``, ``presetn``     west    west column
+``scan_en``, ``scan_*``        west    west column
+============================== ======= ==========================================
+
+Top-level pins are on M4 and M6. The send interface has 470 ps of external delay at each end, which leaves 671 ps inside the block after the 35 ps setup uncertainty. The south interfaces have 590 ps and leave 551 ps. Both budgets are met by the input and output registers under the pins in the centre column.
+
+Power grid and IR drop
+----------------------
+
+* Shard: signals on M1 to M5. M1 and M2 rails, straps on M3, M5 and M6, supply pins on M6. The SRAM supply pins are M4 stripes across each macro, joined by the shard's M5 straps.
+* Top: signals up to M7. M7 straps join the shards' M6 pins, and M8 and M9 carry power over the whole block, widened over the SRAM rows.
+* The static IR-drop limit is 3% per rail, 18.9 mV at 0.63 V. Because the drops of the two levels add, the limit is shared. A shard gets 0.5% (3.15 mV) from its M6 pins to its cells and macros, and the top gets 2.5% (15.75 mV) from the feed points to the shard pins and top cells.
+* The feed points are M9 points on a 50 um pitch for each rail, standing for the chip's grid above the block.
+* Each SRAM is assumed to draw 3 mW. Over a macro that is 2.1 W/mm2, and over the shard's SRAM row of 98 x 84 um with the channel logic about 1.9 W/mm2, the densest load in the block.
+
+The shard's drop is estimated at about 0.2% because no cell is more than about 90 um from an M6 pin through a dense grid, so 0.5% leaves margin. The top carries the whole block's current through the feed points, and a drop of about 2.7% is expected at 1.6 W/mm2 with 50 um feed points and an unwidened grid. The widened M8 and M9 over the SRAM rows are what bring the top under 2.5%. Both shares are checked by the IR analysis of each level, and their sum is checked per rail.
+
+Scan
+----
+
+The design is full scan with synchronous resets. Scan flops are swapped in after the floorplan and chains are stitched by placement. Every shard has four chains on its ``scan_in[3:0]`` and ``scan_out[3:0]``, and the top's ``clk`` flops are stitched in front of the shard chains. A separate chain holds the ``pclk`` flops. Chains never mix clocks.
+
+================ =============================================================
+item             value
+================ =============================================================
+chains           ``4 * NUM_SHARDS + 1`` (33 at eight shards)
+chain c < 4N     top ``clk`` flops, then chain ``c % 4`` of shard ``c / 4``
+chain 4N         ``pclk`` flops of the APB slave and crossings
+clk chain length about 3,500 / 4 + 5,000 / 32, that is 1,030 flops at eight shards
+shift            100 MHz, ``scan_en`` high, 10.3 us per load at eight shards
+clock gates      integrated clock gates (``ICGx*``) with SE on ``scan_en``
+================ =============================================================
+
+Vt plan
+-------
+
+Synthesis and placement use RVT and LVT first. SLVT is allowed only where a path needs it and is capped at 35% of cells per level. The expected users are the shard's compare stage (SRAM clock-to-output, bypass mux, key compares and victim select), the shard's update stage, and the repeaters and flops of the wire cycles. The report of each level's Vt mix goes into runs/.
+
+Technology change
+-----------------
+
+After the freeze the kit update is applied by script at build time, to the Liberty and LEF lists, to the flow's layer RC and to the extraction rules. It has three parts:
+
+* Every fractional-drive (xp) cell that also exists at x1 or above is banned. In the ASAP7 library these are 21 cells (AOI211xp5, AOI21xp33, AOI21xp5, AOI221xp5, AOI22xp33, AOI22xp5, INVxp33, INVxp67, NAND2xp33, NAND2xp5, NAND2xp67, NAND3xp33, NOR2xp33, NOR2xp67, NOR3xp33, OAI21xp33, OAI21xp5, OAI22xp33, OAI22xp5, XNOR2xp5, XOR2xp5).
+* The 333 AOI/OAI family (AOI333xp33 and OAI333xp33) is banned. We also keep AO333 and OA333 out of the ECO, since they are rarely needed and the wording could cover them.
+* Wire capacitance on M1 to M7 rises by 12%.
+
+The bans apply to the R, L and SL libraries alike, 23 cell types in each. The frozen databases of both levels are then closed by ECO under the same limits, with the outlines and the shard pin positions unchanged. The ECO resizes or remaps banned instances to legal cells, and re-buffers the wire cycles first, because they are the most wire-bound paths. The two measured results are no banned instance at any level and unchanged outlines and shard pins.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocol before the RTL relies on it, at the smallest size at which requests collide. The first models the messages on one key (sends, acknowledgments, sweeps and retransmits against one entry), and a message that a state does not expect is an error. The second models the shard pipeline cycle by cycle, with its queues, the read-phase rule, the forwarding entry and the order bit, and only the stalls and bypasses stated here. Both check ownership (one entry per key and exactly one result per send), data (PSNs and window), order and deadlock. Their scope, what they leave out and their findings are given in the protocol models notes, and every counterexample becomes a testbench case.
