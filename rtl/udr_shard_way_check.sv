@@ -54,8 +54,8 @@ module udr_shard_way_check
   // DEADLINE
   assign late = now - entry.deadline;
   assign due = entry.valid && !idle && !late[TIME_WIDTH-1];
-  assign giveup = due && (entry.retry == retry_limit);
-  assign retransmit = due && (entry.retry != retry_limit);
+  assign giveup = due && (entry.retry >= retry_limit);
+  assign retransmit = due && (entry.retry < retry_limit);
 
   // IDLE AGE
   assign idle_age = now[TIME_WIDTH-1 -: AGE_WIDTH] - entry.age;
