@@ -91,7 +91,7 @@ Second review
    * - 1
      - After an entry is evicted or dropped and its key is inserted again, the plan gives no first PSN, and the peer cannot tell that the sequence restarted.
      - high
-     - The first PSN is ``{now, 12'h000}`` and the result is SENT_NEW, which tells the transport engine to restart the peer.
+     - The first PSN is ``{now, insert_count}`` (timestamp and the shard's insertion count) and the result is SENT_NEW, which tells the transport engine to restart the peer. The protocol models showed that ``{now, 12'h000}`` repeats within one tick.
      - window (insert, give-up, insert again), sweep (age-out, insert again), the protocol models
    * - 2
      - The meaning of ``ack_psn`` and the ends of the window are open, so an acknowledgment of exactly ``oldest`` or ``next`` can be taken or dropped, and the SACK bit numbering is off by one either way.

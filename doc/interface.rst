@@ -63,7 +63,7 @@ Send result
 0                      SENT       PSN               hit, PSN assigned
 1                      STALLED    0                 hit, 32 PSNs outstanding, entry unchanged
 2                      NO_ENTRY   0                 miss, no invalid or idle way, nothing changed
-3                      SENT_NEW   P0                miss, entry inserted, ``P0 = {now, 12'h000}``
+3                      SENT_NEW   P0                miss, entry inserted, ``P0 = {now, insert_count}``
 ====================== ========== ================= ==================================================
 
 Every accepted send returns exactly one result with its tag. Without contention the result is sampled by the transport engine at the 9th ``clk`` edge after the accept edge, on either cycle parity and after any idle gap. Under load the latency grows, and results from different shards may leave in any order. Results for one shard, and so for one key, leave in acceptance order.

@@ -32,10 +32,10 @@ Send
 
 * Hit (valid and all 24 key bits equal), window below 32: the result is SENT with PSN ``next``, and ``next`` is incremented. When the window was 0, the deadline is armed at ``now + timeout`` (mod 4096). The age is set to ``now[11:5]``.
 * Hit, window 32: the result is STALLED with PSN 0 and the entry is unchanged.
-* Miss: the entry is written into the lowest-numbered invalid way, or else into the idle way with the largest idle age (ties to the lowest way). The new entry has ``oldest = P0``, ``next = P0 + 1``, an empty bitmap, deadline ``now + timeout``, retry count 0 and age ``now[11:5]``, where ``P0 = {now[11:0], 12'h000}``. The result is SENT_NEW with PSN P0. SENT_NEW tells the transport engine that the peer must restart its expected PSN at P0.
+* Miss: the entry is written into the lowest-numbered invalid way, or else into the idle way with the largest idle age (ties to the lowest way). The new entry has ``oldest = P0``, ``next = P0 + 1``, an empty bitmap, deadline ``now + timeout``, retry count 0 and age ``now[11:5]``, where ``P0 = {now[11:0], insert_count[11:0]}`` and ``insert_count`` counts the insertions of the shard since the core reset (0 for the first). The result is SENT_NEW with PSN P0. SENT_NEW tells the transport engine that the peer must restart its expected PSN at P0.
 * Miss with no invalid and no idle way: the result is NO_ENTRY with PSN 0 and nothing changes.
 
-The first PSN is taken from the timestamp so that a destination that was evicted and inserted again starts far from its earlier numbers. Two insertions of one key 4,096 ticks apart get the same P0, which the peer sees only if it kept the old connection for that long.
+The first PSN is taken from the timestamp and the shard's insertion count, so that a destination that was evicted and inserted again starts far from its earlier numbers. The protocol models showed that the timestamp alone repeats for two lives of one key that start within one tick, which an eviction under set pressure can cause, and the peer then takes the new first packet for a duplicate. With the count in the low half, two lives of one key get the same P0 only if they start a multiple of 4,096 ticks apart and exactly a multiple of 4,096 insertions of that shard apart. A stale packet of an earlier life that is still in the network when the key is inserted again is not prevented: the shim keeps no quiet time before re-insertion, so the network's packet lifetime must be shorter than the time an entry takes to go idle and age out or be evicted.
 
 Acknowledgment
 ~~~~~~~~~~~~~~
