@@ -1,0 +1,129 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+NUM_SHARDS ?= 8
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+SIGNOFF_RUN = signoff run -j $(THREADS)
+
+# KIT
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(KIT_DIR)/lib/NLDM
+KIT_LEF_DIR := $(KIT_DIR)/lef
+KIT_TECH_LEF := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
+KIT_CELL_LEFS := $(foreach vt,L R SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates. Give it a
+# stamp that lists those inputs and FORCE, and let the stage depend on the stamp:
+#   $(STAMPS)/place-shard.stamp: $(SHARD_NETLIST) flow/shard/place.tcl FORCE
+#   	$(call stamp,-s NUM_SHARDS=$(NUM_SHARDS))
+#   $(BUILD)/udr_shard/place/udr_shard.def: $(STAMPS)/place-shard.stamp
+# The script rewrites the stamp only when a checksum or a -s text differs, so make
+# sees it newer only then. Inputs that other rules build must be prerequisites.
+STAMP := scripts/content_stamp.sh
+stamp = @$(STAMP) $@ $(1) $(filter-out FORCE,$^)
+
+.PHONY: FORCE
+FORCE:
+
+# SOURCES
+# The file lists are the ones that sign-off reads, so the two never differ.
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
+RTL_FILES := $(call json_list,designs/udr_shim.json,["files"])
+BENCH_FILES := $(call json_list,designs/udr_shim.json,["bench"]["files"])
+SHARD_RTL_FILES := $(call json_list,designs/udr_shard.json,["files"])
+
+SHARD_SDC := constraints/udr_shard.func.sdc
+TOP_SDC := constraints/udr_shim.func.sdc
+
+SHARD_NETLIST := $(BUILD)/udr_shard/synth/udr_shard.v
+TOP_NETLIST := $(BUILD)/udr_shim/synth/udr_shim.v
+
+include tools/tools.mk
+
+# LAYOUT AND MODELS
+-include flow/layout.mk
+-include model/model.mk
+
+SHARD_PLACED_DEF ?= $(BUILD)/udr_shard/place/udr_shard.def
+SHARD_PLACED_NETLIST ?= $(BUILD)/udr_shard/place/udr_shard.v
+
+.PHONY: all synth synth-shard synth-top bench xcheck equiv-shard banned-cells signoff-early ci signoff
+
+all: synth
+
+synth: synth-shard synth-top
+
+# SYNTHESIS
+synth-shard: $(SHARD_NETLIST)
+
+$(STAMPS)/synth-shard.stamp: $(SHARD_RTL_FILES) $(SHARD_SDC) $(SYNTH_INPUTS) FORCE
+	$(call stamp)
+
+$(SHARD_NETLIST): $(STAMPS)/synth-shard.stamp
+	$(call run_synth,udr_shard,$(@D),$(SHARD_SDC),$(SHARD_RTL_FILES),-resets rst_n)
+
+synth-top: $(TOP_NETLIST)
+
+$(STAMPS)/synth-top.stamp: $(RTL_FILES) $(TOP_SDC) $(SYNTH_INPUTS) FORCE
+	$(call stamp,-s NUM_SHARDS=$(NUM_SHARDS))
+
+$(TOP_NETLIST): $(STAMPS)/synth-top.stamp
+	$(call run_synth,udr_shim,$(@D),$(TOP_SDC),$(RTL_FILES),-resets "rst_n presetn" -blackbox udr_shard -params NUM_SHARDS=$(NUM_SHARDS))
+
+# SIMULATION
+bench:
+	$(SIGNOFF_RUN) signoff/udr_shim.toml --only lock,design,bench --out $(BUILD)/signoff-bench/udr_shim
+
+xcheck: $(BUILD)/xcheck/pass
+
+$(STAMPS)/xcheck.stamp: $(RTL_FILES) $(BENCH_FILES) scripts/xcheck_vcd.py FORCE
+	$(call stamp)
+
+$(BUILD)/xcheck/pass: $(STAMPS)/xcheck.stamp
+	mkdir -p $(@D)
+	$(call run_sim_vcd,$(@D),udr_tb,+test=latency +period_ns=1.176,$(@D)/latency.vcd)
+	python3 scripts/xcheck_vcd.py $(@D)/latency.vcd udr_tb.dut
+	touch $@
+
+# EQUIVALENCE
+equiv-shard: $(BUILD)/udr_shard/equiv/pass
+
+$(STAMPS)/equiv-shard.stamp: $(SHARD_PLACED_NETLIST) $(SHARD_NETLIST) $(SHARD_RTL_FILES) $(EQUIV_INPUTS) FORCE
+	$(call stamp)
+
+$(BUILD)/udr_shard/equiv/pass: $(STAMPS)/equiv-shard.stamp
+	$(call run_equiv,udr_shard,$(@D),$(SHARD_RTL_FILES),$(SHARD_PLACED_NETLIST),$(dir $(SHARD_NETLIST))hints,clk)
+	touch $@
+
+# KIT UPDATE
+banned-cells: $(SHARD_NETLIST) $(TOP_NETLIST)
+	python3 scripts/banned_cells.py $(addprefix --lef ,$(KIT_CELL_LEFS)) $^
+
+# SIGN-OFF
+signoff-early: $(SHARD_PLACED_DEF) $(TOP_NETLIST)
+	$(SIGNOFF_RUN) signoff/udr_shard.toml --early $(SHARD_PLACED_DEF) --out $(BUILD)/signoff-early/udr_shard
+	$(SIGNOFF_RUN) signoff/udr_shim.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff-early/udr_shim
+
+ci:
+	signoff lock
+	$(SIGNOFF_RUN) signoff/udr_shard.toml --only lock,design,bench --out $(BUILD)/signoff-ci/udr_shard
+	$(SIGNOFF_RUN) signoff/udr_shim.toml --only lock,design,bench --out $(BUILD)/signoff-ci/udr_shim
+	$(MAKE) place-shard
+	$(MAKE) equiv-shard
+	$(MAKE) synth-top
+	$(MAKE) signoff-early
+	python3 scripts/check_floorplan.py --level shard --lef-dir $(KIT_LEF_DIR) $(SHARD_PLACED_DEF)
+
+signoff:
+	$(MAKE) gds-shard gds-top xcheck banned-cells
+	$(SIGNOFF_RUN) signoff/udr_shard.toml --out $(BUILD)/signoff/udr_shard
+	$(SIGNOFF_RUN) signoff/udr_shim.toml --out $(BUILD)/signoff/udr_shim

@@ -1,0 +1,51 @@
+set_units -time ps -capacitance fF
+
+# CORE CLOCK
+create_clock -name clk -period 1176 [get_ports clk]
+
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM has only a typical view, so its own delays carry twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+# The same margin applies to its late delays.
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# MODE
+# Scan shift is off in functional mode, which takes the scan multiplexers and
+# the clock gates' test enables out of every functional path.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+# The top puts a repeater right at every pin of the shard.
+set data_inputs [get_ports {rst_n cfg_* snd_in_* ack_in_* swp_in_*}]
+set data_outputs [get_ports {snd_out_* rtx_out_* swp_done swp_rtx_count* snd_pop ack_pop init_done evt_*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports {clk scan_en scan_in*}]
+set_load 4 $data_outputs
+set_load 4 [get_ports scan_out*]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# WIRE CYCLES TO THE CENTRE
+# Every input is registered at the pin and every output comes straight from a
+# flop, so the shard needs 40% of the cycle (470 ps) and leaves 60% (706 ps)
+# to the repeated wire between the centre column and the shard.
+set_input_delay {*}$core -max 706 $data_inputs
+set_input_delay {*}$core -min 0 $data_inputs
+set_output_delay {*}$core -max 706 $data_outputs
+set_output_delay {*}$core -min 0 $data_outputs
+
+# SCAN PORTS
+# The chains shift only in shift mode, but their ports keep the same budget
+# here, so that no path from or to them goes unchecked.
+set_input_delay {*}$core -max 706 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 706 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
