@@ -60,8 +60,10 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=random +seed=1"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/udr_ref_model.sv",
