@@ -51,6 +51,9 @@ include tools/tools.mk
 
 # LAYOUT AND MODELS
 -include flow/layout.mk
+-include flow/backend_shard.mk
+-include flow/backend_top.mk
+-include scripts/checks.mk
 -include model/model.mk
 
 SHARD_PLACED_DEF ?= $(BUILD)/udr_shard/place/udr_shard.def
@@ -124,6 +127,7 @@ ci:
 	python3 scripts/check_floorplan.py --level shard --lef-dir $(KIT_LEF_DIR) $(SHARD_PLACED_DEF)
 
 signoff:
-	$(MAKE) gds-shard gds-top xcheck banned-cells
+	$(MAKE) gds-shard gds-top xcheck banned-cells scan-shift
 	$(SIGNOFF_RUN) signoff/udr_shard.toml --out $(BUILD)/signoff/udr_shard
 	$(SIGNOFF_RUN) signoff/udr_shim.toml --out $(BUILD)/signoff/udr_shim
+	$(MAKE) targets flat-timing frozen-outline-check

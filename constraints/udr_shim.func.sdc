@@ -76,8 +76,9 @@ set_output_delay {*}$apb -max 4000 $west_outputs
 set_output_delay {*}$apb -min 0 $west_outputs
 
 # SCAN PORTS
-# The chains shift only in shift mode, but their ports keep a budget of half
-# their clock's period here, so that no path from or to them goes unchecked.
+# The ports keep half their clock's period as a budget. The scan inputs stay
+# timed: they reach only the first flop of each chain, and a false path would
+# make them asynchronous inputs to the crossing check.
 set_input_delay {*}$core -max 588 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 588 $core_scan_outputs
@@ -86,6 +87,11 @@ set_input_delay {*}$apb -max 5000 $apb_scan_input
 set_input_delay {*}$apb -min 0 $apb_scan_input
 set_output_delay {*}$apb -max 5000 $apb_scan_output
 set_output_delay {*}$apb -min 0 $apb_scan_output
+# With scan_en low a scan output only mirrors the last flop of its chain, and
+# the tester samples it in shift mode alone, where it is timed at 10 ns. The
+# east shards' chains end on the west edge, a wire of the block's whole length
+# that no functional path has.
+set_false_path -to [get_ports scan_out*]
 
 # RESETS
 # Both resets are asserted asynchronously and reach only the first stage of
