@@ -78,6 +78,8 @@ module udr_dispatch
   logic                           ack_behind_snd;
   logic                           snd_can_go;
   logic                           ack_can_go;
+  logic [4:0]                     reset_history;  // assertions only
+  logic                           reset_seen;  // assertions only
 
   // HASH
   assign snd_head_shard = udr_hash_shard(snd_head_key, NUM_SHARDS);
@@ -224,8 +226,24 @@ module udr_dispatch
   end
 
   // CHECKS
+  // Registers may start in any state, and so may the reset synchronizer,
+  // which can give a short false reset before the real one. Checks
+  // therefore wait until this block has been held in reset for five edges.
+  // The flags start only in simulation, and nothing in hardware reads them.
+  initial begin
+    reset_history = '1;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[3:0], reset_n};
+    if (reset_history == '0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       for (int shard = 0; shard < NUM_SHARDS; shard++) begin
         assert (send_credit[shard] <= SEND_CREDIT_WIDTH'(SEND_QUEUE_DEPTH))
           else $error("send queue credit overflow");

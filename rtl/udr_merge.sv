@@ -87,6 +87,8 @@ module udr_merge
   logic [5:0]                                giveup_total;
   logic [DROP_WIDTH-1:0]                     ack_drop_sum;
   logic [5:0]                                giveup_sum;
+  logic [4:0]                                reset_history;  // assertions only
+  logic                                      reset_seen;  // assertions only
 
   // MERGE INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -311,8 +313,24 @@ module udr_merge
   end
 
   // CHECKS
+  // Registers may start in any state, and so may the reset synchronizer,
+  // which can give a short false reset before the real one. Checks
+  // therefore wait until this block has been held in reset for five edges.
+  // The flags start only in simulation, and nothing in hardware reads them.
+  initial begin
+    reset_history = '1;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[3:0], reset_n};
+    if (reset_history == '0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert ((result_win & ~result_valid) == '0)
         else $error("send result chosen from an empty buffer");
       assert ((rtx_win & ~rtx_cand_valid) == '0)

@@ -32,6 +32,8 @@ module udr_merge_buffer #(
   logic                   head_from_ring;
   logic                   head_load;
   logic [WIDTH-1:0]       ring_head_data;
+  logic [4:0]             reset_history;  // assertions only
+  logic                   reset_seen;  // assertions only
 
   // CANDIDATE
   // With the head register empty the incoming entry is offered in the same cycle.
@@ -101,8 +103,24 @@ module udr_merge_buffer #(
   end
 
   // CHECKS
+  // Registers may start in any state, and so may the reset synchronizer,
+  // which can give a short false reset before the real one. Checks
+  // therefore wait until this block has been held in reset for five edges.
+  // The flags start only in simulation, and nothing in hardware reads them.
+  initial begin
+    reset_history = '1;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[3:0], reset_n};
+    if (reset_history == '0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!(ring_push && !head_refill && (ring_count == COUNT_WIDTH'(RING_DEPTH))))
         else $error("merge buffer overflow");
       assert (!(pop && !out_valid))

@@ -32,6 +32,8 @@ module udr_merge_order #(
   logic                   head_done;
   logic                   ring_pop;
   logic                   ring_push;
+  logic [4:0]             reset_history;  // assertions only
+  logic                   reset_seen;  // assertions only
 
   // CHOICE
   // With nothing waiting, this cycle's arrivals form the oldest group.
@@ -97,8 +99,24 @@ module udr_merge_order #(
   end
 
   // CHECKS
+  // Registers may start in any state, and so may the reset synchronizer,
+  // which can give a short false reset before the real one. Checks
+  // therefore wait until this block has been held in reset for five edges.
+  // The flags start only in simulation, and nothing in hardware reads them.
+  initial begin
+    reset_history = '1;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[3:0], reset_n};
+    if (reset_history == '0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!(ring_push && !ring_pop && (ring_count == (INDEX_WIDTH + 1)'(RING_DEPTH))))
         else $error("merge order queue overflow");
     end

@@ -44,6 +44,8 @@ module udr_shard
 
   logic                        reset_n;
   logic                        check_enable;
+  logic [4:0]                  reset_history;  // assertions only
+  logic                        reset_seen;  // assertions only
 
   logic                        in_snd_valid;
   logic [KEY_WIDTH-1:0]        in_snd_key;
@@ -104,9 +106,25 @@ module udr_shard
     reset_n <= rst_n;
   end
 
-  // The reset register may start at either value, so assertions also wait
-  // for the port to be released.
-  assign check_enable = reset_n && rst_n;
+  // CHECK ENABLE
+  // Registers may start in any state, and the five reset flops from the
+  // synchronizer to here may give a short false reset before the real one.
+  // Checks therefore wait until the shard has been held in reset for five
+  // edges. The flags start only in simulation, and nothing in hardware
+  // reads them.
+  initial begin
+    reset_history = '1;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[3:0], reset_n};
+    if (reset_history == '0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign check_enable = reset_n && reset_seen;
 
   // INPUT REGISTER
   always_ff @(posedge clk) begin

@@ -20,6 +20,8 @@ module udr_skid #(
   logic load_head;
   logic load_next;
   logic next_valid_new;
+  logic [4:0] reset_history;  // assertions only
+  logic reset_seen;  // assertions only
 
   assign accept = in_valid && in_ready;
   assign load_head = head_take || !head_valid;
@@ -69,8 +71,24 @@ module udr_skid #(
   end
 
   // CHECKS
+  // Registers may start in any state, and so may the reset synchronizer,
+  // which can give a short false reset before the real one. Checks
+  // therefore wait until this block has been held in reset for five edges.
+  // The flags start only in simulation, and nothing in hardware reads them.
+  initial begin
+    reset_history = '1;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[3:0], reset_n};
+    if (reset_history == '0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!(head_take && !head_valid))
         else $error("skid buffer taken while empty");
       assert (!(accept && next_valid))
