@@ -1689,6 +1689,8 @@ module udr_tb;
       apb_write(ADDR_AGE_LIMIT, 63);
       apb_write(ADDR_TICK, 7);
       wait_status(32'h3, "after an APB reset");
+      // A write may take 24 pclk cycles to reach the core.
+      wait_ns(240);
       check_tick(7, 30, $sformatf("after APB reset %0d", k));
     end
 
