@@ -12,3 +12,14 @@ shard-place-04,udr_shard,placed,110.9,0.0,-6.8,93,not run,1682.2,10384
 top-place-07,udr_shim,placed,-158.8,-1337.2,16.2,0,not run,4759.7,25201
 shard-place-05,udr_shard,placed,109.3,0.0,-6.8,0,not run,1702.8,11128
 top-place-08,udr_shim,placed,-138.9,-902.0,18.2,0,not run,4768.8,25328
+shard-route-01,udr_shard,clock tree,99.2,0.0,-57.1,not run,not run,1755.4,11348
+shard-route-01,udr_shard,global route,79.6,0.0,2.6,3785,not run,not run,not run
+shard-route-01,udr_shard,routed,114.0,0.0,10.3,3785,0,1849.4,not run
+shard-route-02,udr_shard,global route,92.9,0.0,13.4,1041,not run,1850.9,12478
+shard-route-02,udr_shard,routed,127.1,0.0,9.3,1041,0,1850.9,12478
+shard-route-02,udr_shard,signoff,130.5,0.0,0.9,1041,0,1850.9,12478
+shard-route-03,udr_shard,clock tree,99.1,0.0,-54.9,not run,not run,1755.4,11349
+shard-route-03,udr_shard,tree repair,70.2,0.0,15.0,not run,not run,1809.6,12159
+shard-route-03,udr_shard,global route,26.8,0.0,13.4,1513,not run,1861.9,12788
+shard-route-03,udr_shard,routed,64.3,0.0,13.3,1513,0,1862.5,12791
+shard-route-03,udr_shard,signoff,71.4,0.0,4.2,1513,0,1862.5,12791

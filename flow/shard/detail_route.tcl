@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] backend.tcl]
+
+load_routed_stage $results/8_global_route.odb
+
+# FILL
+# Fillers and decaps go in before routing, so the router sees their metal.
+# Each threshold voltage needs its own, to continue the implant of its row.
+set fillers {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+# ROUTE
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.10
+detailed_route -bottom_routing_layer M1 -top_routing_layer M5 -output_drc $reports/route_drc.rpt -verbose 1
+
+# SLEW ON ROUTED WIRES
+# A few nets between the tops of the two pin channels detour round the SRAM
+# row in detail, far beyond their global route. They are repaired on the
+# extracted wires and routed again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_check_types -max_slew -max_capacitance -violators > $reports/electrical_routed.rpt
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+filler_placement $fillers
+global_connect
+global_route -end_incremental
+detailed_route -bottom_routing_layer M1 -top_routing_layer M5 -output_drc $reports/route_drc.rpt -verbose 1
+
+save_stage 9_detail_route
