@@ -196,6 +196,7 @@ module udr_tb;
   // RETRANSMIT CAPTURE
   bit [23:0] rtx_seen_key[$];
   bit [23:0] rtx_seen_psn[$];
+  longint rtx_seen_edge[$];
   bit rtx_hold_valid = 0;
   bit [23:0] rtx_hold_key;
   bit [23:0] rtx_hold_psn;
@@ -225,12 +226,12 @@ module udr_tb;
   endfunction
 
   // A key in a set of its own that is sure to be inserted.
-  function automatic bit [23:0] fresh_key();
+  function automatic bit [23:0] fresh_key(int avoid_shard = -1);
     bit [23:0] key;
     do
       key = 24'($urandom);
     while (reserved.exists(slot_of(key)) || model.find_way(key) >= 0 ||
-           model.valid_ways(shard_of(key), set_of(key)) != 0);
+           model.valid_ways(shard_of(key), set_of(key)) != 0 || shard_of(key) == avoid_shard);
     reserved[slot_of(key)] = 1;
     return key;
   endfunction
@@ -432,6 +433,7 @@ module udr_tb;
       model.observe_retransmit(rtx_key, rtx_psn, edge_count);
       rtx_seen_key.push_back(rtx_key);
       rtx_seen_psn.push_back(rtx_psn);
+      rtx_seen_edge.push_back(edge_count);
     end
     rtx_hold_valid = rtx_valid === 1'b1 && !rtx_ready && !in_reset;
     rtx_hold_key = rtx_key;
@@ -651,12 +653,16 @@ module udr_tb;
   endtask
 
   // TIMESTAMP
+  bit [23:0] last_probe_key;
+
   // The timestamp shows only in the first psn of a new entry, as psn[23:12]. The entry takes it
   // between four edges after the accept edge and three edges before the result.
-  task automatic probe_now(output bit [11:0] now, output longint first_edge, output longint last_edge);
-    bit [23:0] key = fresh_key();
+  task automatic probe_now(output bit [11:0] now, output longint first_edge, output longint last_edge,
+                           input int avoid_shard = -1);
+    bit [23:0] key = fresh_key(avoid_shard);
     int id = push_send(key, 0, 0, 0, SENT_NEW);
     int waited = 0;
+    last_probe_key = key;
     while (!item_status.exists(id) && waited < 400) begin
       @(negedge clk);
       waited++;
@@ -667,7 +673,7 @@ module udr_tb;
   endtask
 
   // Measures the core's tick in cycles against the value the APB side holds.
-  task automatic check_tick(int tick, int ticks = 40, string context_name = "");
+  task automatic check_tick(int tick, int ticks = 40, string context_name = "", int avoid_shard = -1);
     bit [11:0] now_first;
     bit [11:0] now_last;
     longint first_from;
@@ -677,9 +683,9 @@ module udr_tb;
     int low;
     int high;
     int seen_ticks;
-    probe_now(now_first, first_from, first_to);
+    probe_now(now_first, first_from, first_to, avoid_shard);
     wait_edges(ticks * tick);
-    probe_now(now_last, last_from, last_to);
+    probe_now(now_last, last_from, last_to, avoid_shard);
     low = int'((last_from - first_to) / tick) - 1;
     high = int'((last_to - first_from) / tick) + 1;
     seen_ticks = int'(12'(now_last - now_first));
@@ -965,6 +971,72 @@ module udr_tb;
   endtask
 
   // ORDER
+  // Sends fill the shard's send queue, or acknowledgments on missing keys its acknowledgment
+  // queue, so that the pair on the full window waits for a credit and reaches the shard together.
+  task automatic backlog_case(int shard, int direction);
+    bit [23:0] key = key_for(shard, free_set(shard));
+    bit send_backlog = direction == 0 || direction == 2;
+    entry_t entry;
+    longint at;
+    void'(push_send(key));
+    fill_window(key);
+    entry = entry_of(key);
+    at = edge_count + 3;
+    for (int i = 0; i < 12; i++)
+      if (send_backlog || (direction == 4 && i % 2 == 0))
+        void'(push_send(key_for(shard, free_set(shard)), at + i));
+      else
+        push_ack(key_for(shard, free_set(shard)), 24'($urandom), $urandom, at + i);
+
+    case (direction)
+      // send accepted first, acknowledgment one cycle later
+      0, 1: begin
+        void'(push_send(key, at + 12, 0, 0, STALLED));
+        push_ack(key, entry.next, 0, at + 13, sends_total());
+      end
+
+      // acknowledgment accepted first, send one cycle later
+      3, 4: begin
+        push_ack(key, entry.next, 0, at + 12, sends_total());
+        void'(push_send(key, at + 13, acks_total(), 0, SENT));
+      end
+
+      // shown together, so they land in one cycle whenever both readies are high
+      default: begin
+        push_ack(key, entry.next, 0, at + 12, sends_total());
+        void'(push_send(key, at + 12, acks_total() - 1));
+      end
+    endcase
+
+    // the window again, and a partial acknowledgment against a send in each order
+    send_many(key, 2);
+    push_ack(key, entry.next + 1, 32'h1, 0, sends_total());
+    void'(push_send(key, 0, acks_total()));
+    push_ack(key, entry.next + 3, 0, 0, sends_total());
+    wait_quiet();
+  endtask
+
+  // A full window on one key gets a random mix of sends and one-packet acknowledgments, fast
+  // enough to back the shard up while sweeps take slots between them, so every result depends on
+  // the arrival order kept in the shard.
+  task automatic order_stream_case(int shard);
+    bit [23:0] key = key_for(shard, free_set(shard));
+    entry_t entry;
+    int acks = 0;
+    void'(push_send(key));
+    fill_window(key);
+    entry = entry_of(key);
+    for (int i = 0; i < 48; i++)
+      if ($urandom_range(99) < 45) begin
+        acks++;
+        push_ack(key, entry.oldest + 24'(acks), 0, 0, sends_total());
+      end
+      else
+        void'(push_send(key, 0, acks_total()));
+    wait_quiet();
+    ack_all(key);
+  endtask
+
   task automatic test_order();
     bit [23:0] key;
     bit [23:0] set_keys[4];
@@ -976,7 +1048,7 @@ module udr_tb;
     int set;
     int id;
     longint at;
-    max_edges = 9000;
+    max_edges = 40000;
     start();
 
     // full window, send then acknowledgment one cycle apart
@@ -1058,31 +1130,20 @@ module udr_tb;
     void'(push_send(set_keys[3], at + 1, 0, 1, NO_ENTRY));
     wait_quiet();
 
-    // send into a full window behind a backlog, then its acknowledgment
-    for (int direction = 0; direction < 3; direction++) begin
-      backlog_key = key_for(shard, free_set(shard));
-      reserved[slot_of(backlog_key)] = 1;
-      void'(push_send(backlog_key));
-      fill_window(backlog_key);
-      entry = entry_of(backlog_key);
-      at = edge_count + 3;
-      for (int i = 0; i < 12; i++)
-        void'(push_send(key_for(shard, free_set(shard)), at + i));
-      if (direction == 0) begin
-        void'(push_send(backlog_key, at + 12, 0, 0, STALLED));
-        push_ack(backlog_key, entry.next, 0, at + 13, sends_total());
-      end
-      else if (direction == 1) begin
-        push_ack(backlog_key, entry.next, 0, at + 12, sends_total());
-        void'(push_send(backlog_key, at + 13, acks_total(), 0, SENT));
-      end
-      else begin
-        // shown together, so they land in one cycle whenever both readies are high
-        push_ack(backlog_key, entry.next, 0, at + 12, sends_total());
-        void'(push_send(backlog_key, at + 12));
-      end
-      wait_quiet();
-    end
+    // send and acknowledgment on a full window behind a backlog, on every shard
+    for (int backlog_shard = 0; backlog_shard < SHARDS; backlog_shard++)
+      for (int direction = 0; direction < 5; direction++)
+        backlog_case(backlog_shard, direction);
+
+    // mixed streams on every shard with a sweep every 16 cycles
+    apb_write(ADDR_SWEEP_INTERVAL, 16);
+    apb_write(ADDR_TIMEOUT, 2047);
+    wait_ns(400);
+    for (int round = 0; round < 2; round++)
+      for (int stream_shard = 0; stream_shard < SHARDS; stream_shard++)
+        order_stream_case(stream_shard);
+    apb_write(ADDR_SWEEP_INTERVAL, 64);
+    apb_write(ADDR_TIMEOUT, 100);
 
     model_cases(shard);
     model_cases((shard + 3) % SHARDS);
@@ -1207,6 +1268,40 @@ module udr_tb;
     wait_quiet();
   endtask
 
+  // Received PSNs past a hole must not move oldest. Each of the four ways of a set in every shard
+  // gets SACK bits 0 to 6 and 8 to 15 with bit 7 clear, then sends up to STALLED show where oldest is.
+  task automatic sack_hole_case();
+    bit [23:0] keys[SHARDS][4];
+    bit [31:0] sacks[2] = '{32'h0000_FF7F, 32'h0004_807F};
+    entry_t entry;
+    for (int s = 0; s < SHARDS; s++) begin
+      int set = free_set(s);
+      for (int w = 0; w < 4; w++) begin
+        keys[s][w] = key_for(s, set);
+        void'(push_send(keys[s][w], 0, 0, 0, SENT_NEW));
+      end
+    end
+    wait_quiet();
+    foreach (keys[s, w])
+      send_many(keys[s][w], 19);
+    wait_quiet();
+    foreach (keys[s, w]) begin
+      entry = entry_of(keys[s][w]);
+      push_ack(keys[s][w], entry.oldest + 24'(w % 2), sacks[(s + w) % 2]);
+    end
+    wait_quiet();
+    foreach (keys[s, w]) begin
+      entry = entry_of(keys[s][w]);
+      for (int i = int'(entry.next - entry.oldest); i < 32; i++)
+        void'(push_send(keys[s][w], 0, 0, 0, SENT));
+      void'(push_send(keys[s][w], 0, 0, 0, STALLED));
+    end
+    wait_quiet();
+    foreach (keys[s, w])
+      push_ack(keys[s][w], entry_of(keys[s][w]).next, 0);
+    wait_quiet();
+  endtask
+
   task automatic test_window();
     bit [23:0] key;
     bit [23:0] set_keys[5];
@@ -1233,6 +1328,7 @@ module udr_tb;
     push_ack(key, entry_of(key).oldest + 22, 0);
     wait_quiet();
     window_acks(key);
+    sack_hole_case();
 
     // no idle way, then eviction with equal ages
     shard = $urandom_range(SHARDS - 1);
@@ -1363,8 +1459,29 @@ module udr_tb;
       fail($sformatf("%s: key %h retransmitted %0d times, expected %0d", context_name, key, seen, count));
   endtask
 
+  // A shard flooded with acknowledgments always has a request waiting. Its sweep must still get in,
+  // or the next sweep waits for the shard's credits and the timestamp stops.
+  task automatic sweep_under_load();
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      key_pool.delete();
+      for (int i = 0; i < 8; i++)
+        key_pool.push_back(key_for(shard, $urandom_range(SETS - 1)));
+      ack_auto_pct = 100;
+      wait_edges(60);
+      check_tick(4, 100, $sformatf("shard %0d flooded with acknowledgments", shard), shard);
+      ack_auto_pct = 0;
+      wait_quiet();
+    end
+    key_pool.delete();
+  endtask
+
   task automatic test_sweep();
     bit [23:0] four_keys[4];
+    bit [23:0] set_keys[SHARDS][4];
+    bit [11:0] now_first;
+    bit [11:0] now_last;
+    longint probe_from;
+    longint probe_to;
     bit [23:0] limit_key;
     bit [23:0] oldest_key;
     bit [23:0] idle_key;
@@ -1379,7 +1496,7 @@ module udr_tb;
     entry_t entry;
     bit [1:0] status;
     bit [23:0] psn;
-    max_edges = 40000;
+    max_edges = 60000;
     start();
     apb_write(ADDR_TICK, 4);
     apb_write(ADDR_TIMEOUT, 16);
@@ -1389,14 +1506,18 @@ module udr_tb;
     model.retry_limit = 1;
     wait_ns(500);
 
-    // four ways of one set, all expiring at once, with rtx_ready low
+    // four ways of one set in every shard, all expiring at once, with rtx_ready low
     shard = $urandom_range(SHARDS - 1);
     set = 64 + $urandom_range(32);
-    reserved[shard * SETS + set] = 1;
-    for (int w = 0; w < 4; w++) begin
-      four_keys[w] = key_for(shard, set);
-      void'(push_send(four_keys[w], 0, 0, 0, SENT_NEW));
+    for (int s = 0; s < SHARDS; s++) begin
+      reserved[s * SETS + set] = 1;
+      for (int w = 0; w < 4; w++) begin
+        set_keys[s][w] = key_for(s, set);
+        void'(push_send(set_keys[s][w], 0, 0, 0, SENT_NEW));
+      end
+      send_many(set_keys[s][$urandom_range(3)], 1 + $urandom_range(4));
     end
+    four_keys = set_keys[shard];
     wait_quiet();
     rtx_ready_pct = 0;
     waited = 0;
@@ -1406,23 +1527,46 @@ module udr_tb;
     end
     if (rtx_valid !== 1'b1)
       fail("no retransmit within a sweep round");
-    wait_edges(800);
+
+    // every shard has used its four retransmit credits, so time stands still
+    wait_edges(100);
+    probe_now(now_first, probe_from, probe_to);
+    ack_all(last_probe_key);
+    wait_edges(500);
+    probe_now(now_last, probe_from, probe_to);
+    ack_all(last_probe_key);
+    if (now_last != now_first)
+      fail($sformatf("timestamp moved from %h to %h while every retransmit credit was in use", now_first, now_last));
+    wait_edges(200);
     rtx_ready_pct = 100;
-    wait_edges(40);
-    if (rtx_seen_key.size() != 4)
-      fail($sformatf("%0d retransmits after four ways expired together, expected 4", rtx_seen_key.size()));
-    for (int w = 0; w < 4; w++) begin
-      count = 0;
+    wait_edges(80);
+
+    // each key once with its oldest psn, way order within a shard
+    if (rtx_seen_key.size() != 4 * SHARDS)
+      fail($sformatf("%0d retransmits after four ways of every shard expired together, expected %0d",
+                     rtx_seen_key.size(), 4 * SHARDS));
+    for (int s = 0; s < SHARDS; s++) begin
+      int rank = 0;
+      for (int w = 0; w < 4; w++) begin
+        count = 0;
+        foreach (rtx_seen_key[i])
+          if (rtx_seen_key[i] == set_keys[s][w] && rtx_seen_psn[i] == entry_of(set_keys[s][w]).oldest)
+            count++;
+        if (count != 1)
+          fail($sformatf("key %h of the expired set of shard %0d retransmitted %0d times with its oldest psn",
+                         set_keys[s][w], s, count));
+      end
       foreach (rtx_seen_key[i])
-        if (rtx_seen_key[i] == four_keys[w] && rtx_seen_psn[i] == entry_of(four_keys[w]).oldest)
-          count++;
-      if (count != 1)
-        fail($sformatf("key %h of the expired set retransmitted %0d times", four_keys[w], count));
-      if (rtx_seen_key.size() == 4 && rtx_seen_key[w] != four_keys[w])
-        fail($sformatf("retransmit %0d of the expired set is key %h, way order gives %h", w, rtx_seen_key[w], four_keys[w]));
+        if (shard_of(rtx_seen_key[i]) == s) begin
+          if (rank < 4 && rtx_seen_key[i] != set_keys[s][rank])
+            fail($sformatf("retransmit %0d of shard %0d is key %h, way order gives %h", rank, s, rtx_seen_key[i],
+                           set_keys[s][rank]));
+          rank++;
+        end
     end
     rtx_seen_key.delete();
     rtx_seen_psn.delete();
+    rtx_seen_edge.delete();
 
     // retransmit of oldest, retry limit, progress clearing the retry count, idle age-out
     sweep_base_set = set + 1;
@@ -1460,8 +1604,8 @@ module udr_tb;
     expect_retransmits(limit_key, 1, "retry limit 1");
     expect_retransmits(progress_key, 2, "progress between retransmits at retry limit 1");
     count = model.settle_giveups();
-    if (count != 7)
-      fail($sformatf("model: %0d entries at the retry limit, expected 7", count));
+    if (count != 3 + 4 * SHARDS)
+      fail($sformatf("model: %0d entries at the retry limit, expected %0d", count, 3 + 4 * SHARDS));
     model.invalidate(idle_key);
     void'(push_send(oldest_key, 0, 0, 0, SENT_NEW));
     void'(push_send(limit_key, 0, 0, 0, SENT_NEW));
@@ -1481,6 +1625,7 @@ module udr_tb;
     model.retry_limit = 0;
     rtx_seen_key.delete();
     rtx_seen_psn.delete();
+    rtx_seen_edge.delete();
     zero_key = key_ahead(48);
     void'(push_send(zero_key, 0, 0, 0, SENT_NEW));
     wait_quiet();
@@ -1507,7 +1652,199 @@ module udr_tb;
     // idle entries age out from here on, which the model does not follow, so no key above is used again
     apb_write(ADDR_TIMEOUT, 2047);
     apb_write(ADDR_AGE_LIMIT, 63);
+    wait_ns(400);
+    sweep_under_load();
     check_counters("sweep");
+  endtask
+
+  // CONFIGURATION EFFECTS
+  localparam int SHORT_ROUND = 256 * 16;         // sweep round at the shortest interval
+  localparam int SLOW_ROUND = 256 * 31;          // at the cap for TICK 4
+  localparam int ROUND_SLACK = 64;
+  localparam int GAP_SLACK = 12;
+
+  // Returns the edge of the next retransmit of a key after position 'index' of the log, or -1 when
+  // none comes by 'limit_edge'.
+  task automatic next_retransmit(bit [23:0] key, inout int index, input longint limit_edge, output longint seen_edge);
+    seen_edge = -1;
+    forever begin
+      while (seen_edge < 0 && index < rtx_seen_key.size()) begin
+        if (rtx_seen_key[index] == key)
+          seen_edge = rtx_seen_edge[index];
+        index++;
+      end
+      if (seen_edge >= 0 || edge_count >= limit_edge)
+        break;
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic insert_key(output bit [23:0] key, output longint accepted, output bit [23:0] first_psn);
+    int id;
+    key = fresh_key();
+    id = push_send(key, 0, 0, 0, SENT_NEW);
+    wait_quiet();
+    accepted = item_accept_edge.exists(id) ? item_accept_edge[id] : edge_count;
+    first_psn = item_psn.exists(id) ? item_psn[id] : 0;
+  endtask
+
+  task automatic check_gap(longint previous, longint seen, int round, string context_name);
+    if (seen < 0)
+      fail($sformatf("%s: no retransmit within %0d cycles of the one at edge %0d", context_name, round + 100, previous));
+    else if (seen - previous < round - GAP_SLACK || seen - previous > round + GAP_SLACK)
+      fail($sformatf("%s: retransmits %0d cycles apart, a sweep round is %0d", context_name, seen - previous, round));
+  endtask
+
+  task automatic config_effects();
+    bit [23:0] key;
+    bit [23:0] first_psn;
+    bit [11:0] now;
+    bit [11:0] start_now;
+    longint accepted;
+    longint seen;
+    longint previous;
+    longint from_edge;
+    longint to_edge;
+    longint earliest;
+    longint latest;
+    int index;
+    int probes;
+    int count;
+    int limits[2] = '{5, 10};
+    bit [23:0] young_key;
+    bit [23:0] old_key;
+
+    // timeout of 383 ticks at 40 cycles a tick, against one round of 4096 cycles
+    apb_write(ADDR_SWEEP_INTERVAL, 16);
+    apb_write(ADDR_TICK, 40);
+    apb_write(ADDR_TIMEOUT, 383);
+    wait_ns(400);
+    index = rtx_seen_key.size();
+    insert_key(key, accepted, first_psn);
+    earliest = accepted + 382 * 40;
+    latest = accepted + 384 * 40 + SHORT_ROUND + ROUND_SLACK;
+    next_retransmit(key, index, latest, seen);
+    if (seen < earliest || seen > latest)
+      fail($sformatf("TIMEOUT 383 at TICK 40: first retransmit of key %h at edge %0d, expected within %0d to %0d",
+                     key, seen, earliest, latest));
+    ack_all(key);
+
+    // TICK below 4 and a long interval: the interval is capped at 8 * 4 - 1 cycles, and the
+    // deadline of TIMEOUT 0 (acting as 1) is found within one round
+    apb_write(ADDR_TICK, 1);
+    apb_write(ADDR_SWEEP_INTERVAL, 4096);
+    apb_write(ADDR_TIMEOUT, 0);
+    wait_ns(400);
+    index = rtx_seen_key.size();
+    insert_key(key, accepted, first_psn);
+    latest = accepted + 2 * 4 + 8 + SLOW_ROUND + ROUND_SLACK;
+    next_retransmit(key, index, latest, seen);
+    if (seen < 0)
+      fail($sformatf("SWEEP_INTERVAL 4096 at TICK 1: no retransmit of key %h by edge %0d", key, latest));
+    previous = seen;
+    next_retransmit(key, index, previous + SLOW_ROUND + 100, seen);
+    check_gap(previous, seen, SLOW_ROUND, "SWEEP_INTERVAL 4096 at TICK 1");
+
+    // an interval below 16 acts as 16
+    apb_write(ADDR_SWEEP_INTERVAL, 5);
+    wait_ns(400);
+    next_retransmit(key, index, edge_count + SLOW_ROUND + 100, previous);
+    next_retransmit(key, index, previous + SHORT_ROUND + 100, seen);
+    check_gap(previous, seen, SHORT_ROUND, "SWEEP_INTERVAL 5");
+    ack_all(key);
+
+    // TIMEOUT 0 acts as 1: an entry inserted just after a tick boundary, at 6000 cycles a tick,
+    // must not be retransmitted in the round that follows, and must be after the next boundary
+    apb_write(ADDR_TICK, 6000);
+    apb_write(ADDR_SWEEP_INTERVAL, 16);
+    wait_ns(400);
+    probe_now(start_now, from_edge, to_edge);
+    ack_all(last_probe_key);
+    probes = 0;
+    do begin
+      earliest = from_edge;
+      wait_edges(150);
+      probe_now(now, from_edge, to_edge);
+      ack_all(last_probe_key);
+      probes++;
+    end while (now == start_now && probes < 60);
+    if (now == start_now)
+      fail("timestamp did not move in 60 probes at TICK 6000");
+    index = rtx_seen_key.size();
+    insert_key(key, accepted, first_psn);
+    if (first_psn[23:12] != now)
+      fail($sformatf("TIMEOUT 0: key %h inserted at timestamp %h, the probe just before saw %h", key, first_psn[23:12], now));
+    next_retransmit(key, index, accepted + SHORT_ROUND + 200, seen);
+    if (seen >= 0)
+      fail($sformatf("TIMEOUT 0 at TICK 6000: key %h retransmitted at edge %0d, %0d cycles after its insertion in the same tick",
+                     key, seen, seen - accepted));
+    earliest = earliest + 6000;
+    latest = to_edge + 6000 + SHORT_ROUND + ROUND_SLACK;
+    next_retransmit(key, index, latest, seen);
+    if (seen < earliest || seen > latest)
+      fail($sformatf("TIMEOUT 0 at TICK 6000: retransmit of key %h at edge %0d, expected within %0d to %0d",
+                     key, seen, earliest, latest));
+    ack_all(key);
+
+    // RETRY_LIMIT 5 and 10: that many retransmits, one a round, then the entry is dropped
+    apb_write(ADDR_TICK, 4);
+    apb_write(ADDR_SWEEP_INTERVAL, 16);
+    apb_write(ADDR_TIMEOUT, 1);
+    foreach (limits[i]) begin
+      apb_write(ADDR_RETRY_LIMIT, limits[i]);
+      wait_ns(400);
+      model.retry_limit = limits[i];
+      index = rtx_seen_key.size();
+      insert_key(key, accepted, first_psn);
+      wait_edges((limits[i] + 2) * SHORT_ROUND);
+      count = 0;
+      for (int k = index; k < rtx_seen_key.size(); k++)
+        count += rtx_seen_key[k] == key;
+      if (count != limits[i])
+        fail($sformatf("RETRY_LIMIT %0d: key %h retransmitted %0d times", limits[i], key, count));
+      model.invalidate(key);
+      void'(push_send(key, 0, 0, 0, SENT_NEW));
+      wait_quiet();
+      ack_all(key);
+    end
+    apb_write(ADDR_RETRY_LIMIT, 7);
+    wait_ns(400);
+    model.retry_limit = 7;
+
+    // AGE_LIMIT 5 at 256 cycles a tick, so a round is 16 ticks and half an age unit. Two keys go
+    // idle together. One is sent to 4 ticks before its idle age passes 5 and must hit, the other
+    // one round and 4 ticks after and must be inserted again.
+    apb_write(ADDR_TICK, 256);
+    apb_write(ADDR_TIMEOUT, 2047);
+    apb_write(ADDR_AGE_LIMIT, 5);
+    wait_ns(400);
+    insert_key(young_key, accepted, first_psn);
+    insert_key(old_key, accepted, first_psn);
+    probe_now(now, from_edge, to_edge);
+    ack_all(last_probe_key);
+    ack_all(young_key);
+    ack_all(old_key);
+    probe_now(start_now, from_edge, to_edge);
+    ack_all(last_probe_key);
+    if (start_now[11:5] != now[11:5])
+      fail($sformatf("AGE_LIMIT: timestamp went from %h to %h while two keys went idle", now, start_now));
+    else begin
+      int idle_unit = int'(now[11:5]);
+      int ticks_to_early = ((idle_unit + 5) * 32 + 28) - int'(start_now);
+      int ticks_to_late = ((idle_unit + 6) * 32 + 16 + 4) - int'(start_now);
+      wait_edges(ticks_to_early * 256);
+      void'(push_send(young_key, 0, 0, 0, SENT));
+      wait_quiet();
+      wait_edges((ticks_to_late - ticks_to_early) * 256);
+      model.invalidate(old_key);
+      void'(push_send(old_key, 0, 0, 0, SENT_NEW));
+      wait_quiet();
+      ack_all(young_key);
+      ack_all(old_key);
+    end
+    apb_write(ADDR_AGE_LIMIT, 63);
+    apb_write(ADDR_TIMEOUT, 2047);
+    apb_write(ADDR_SWEEP_INTERVAL, 64);
   endtask
 
   // APB
@@ -1520,7 +1857,7 @@ module udr_tb;
     bit [31:0] masks[] = '{32'h1, 32'hFFFF, 32'h7FF, 32'h3F, 32'hFFFF, 32'hF};
     bit [31:0] defaults[] = '{32'd1, 32'd850, 32'd100, 32'd16, 32'd64, 32'd7};
     bit [31:0] patterns[] = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
-    max_edges = 14000;
+    max_edges = 260000;
 
     // reset values, read while the core still clears its table
     rst_n = 0;
@@ -1581,6 +1918,7 @@ module udr_tb;
     apb_write(ADDR_TICK, 0);
     wait_ns(400);
     check_tick(4, 40, "TICK 0");
+    config_effects();
     apb_write(ADDR_TICK, 850);
     wait_status(32'h3, "end");
   endtask
