@@ -23,3 +23,27 @@ shard-route-03,udr_shard,tree repair,70.2,0.0,15.0,not run,not run,1809.6,12159
 shard-route-03,udr_shard,global route,26.8,0.0,13.4,1513,not run,1861.9,12788
 shard-route-03,udr_shard,routed,64.3,0.0,13.3,1513,0,1862.5,12791
 shard-route-03,udr_shard,signoff,71.4,0.0,4.2,1513,0,1862.5,12791
+shard-route-04a,udr_shard,placed,93.9,0.0,-7.0,0,not run,1699.4,10974
+shard-route-04a,udr_shard,clock tree,72.7,0.0,-58.9,not run,not run,1749.9,11182
+shard-route-04a,udr_shard,tree repair,82.2,0.0,30.1,not run,not run,1939.0,13854
+shard-route-04a,udr_shard,global route,114.0,0.0,35.0,836,not run,1988.2,14440
+shard-route-04a,udr_shard,routed,126.2,0.0,35.0,836,0,2041.4,15168
+top-route-01,udr_shim,global route,-153.5,-1494.7,-3.9,35560,not run,7145.5,50282
+top-route-02,udr_shim,global route,-335.0,-4832.6,4.6,5474,not run,5187.6,34501
+top-route-03,udr_shim,global route,-268.0,-2450.4,10.5,5377,not run,5258.0,34578
+top-route-04,udr_shim,routed,111.6,0.0,9.9,0,33,4845.9,28880
+top-route-05,udr_shim,routed,95.9,0.0,11.6,0,0,4717.7,28999
+top-route-06,udr_shim,routed,3.1,0.0,0.1,0,0,4715.1,28953
+top-route-07,udr_shim,routed,131.3,0.0,11.1,0,0,4696.0,28824
+shard-route-04a,udr_shard,signoff,132.2,0.0,34.2,836,0,2041.4,15168
+top-route-08,udr_shim,routed,63.1,0.0,10.9,0,0,5155.6,34087
+top-route-09,udr_shim,routed,59.4,0.0,9.3,0,0,5070.4,33185
+top-route-10,udr_shim,routed,2.6,0.0,10.0,0,2,4847.9,30049
+top-route-11,udr_shim,routed,60.7,0.0,10.8,0,1,4773.0,28847
+top-route-12,udr_shim,routed,2.3,0.0,10.5,0,2,4689.0,28389
+top-route-13,udr_shim,routed,60.7,0.0,10.8,0,1,4773.0,28847
+shard-route-04,udr_shard,clock tree,72.7,0.0,-58.9,not run,not run,1749.9,11182
+shard-route-04,udr_shard,tree repair,82.1,0.0,25.0,not run,not run,1901.4,13539
+shard-route-04,udr_shard,global route,92.3,0.0,25.0,861,not run,1944.9,13812
+shard-route-04,udr_shard,routed,97.3,0.0,26.2,861,0,1993.3,14475
+shard-route-04,udr_shard,signoff,102.2,0.0,25.1,861,0,1993.3,14475

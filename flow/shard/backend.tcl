@@ -24,6 +24,13 @@ proc read_kit_corners {} {
     }
 }
 
+# HOLD MARGIN
+# Flat timing at the top reads hold inside a block 4 to 6 ps worse than the
+# block alone, so the shard keeps about 25 ps at the fast corner. The last
+# repair runs on the extracted wires, and sign-off then reads within 1 ps of
+# the margin.
+set hold_margin 25
+
 # The constraints set the port budgets from the tree's mean arrival once
 # ::clock_tree_built is set, so they are read again after the tree.
 proc load_routed_stage {file} {

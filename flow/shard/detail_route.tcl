@@ -23,15 +23,18 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.10
 detailed_route -bottom_routing_layer M1 -top_routing_layer M5 -output_drc $reports/route_drc.rpt -verbose 1
 
-# SLEW ON ROUTED WIRES
-# A few nets between the tops of the two pin channels detour round the SRAM
-# row in detail, far beyond their global route. They are repaired on the
-# extracted wires and routed again.
+# REPAIR ON ROUTED WIRES
+# A few long nets read more slew extracted than on their global route. The
+# routed clock also puts some port registers later than the estimate did, and
+# hold on their inputs lost up to 13 ps after routing. Both are repaired on
+# the extracted wires, and the changed nets are routed again.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_check_types -max_slew -max_capacitance -violators > $reports/electrical_routed.rpt
+slack_line "routed before repair"
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 detailed_placement
 filler_placement $fillers
 global_connect

@@ -24,13 +24,12 @@ slack_line "global route"
 # REPAIR ON ROUTES
 # Extraction reads long wires above the route's estimate, so slew and
 # capacitance keep a margin. A second round catches the nets that the first
-# one's moves rerouted, such as the address logic that straddles both pin
-# channels at the top of the SRAM row.
+# one's moves rerouted.
 for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -skip_pin_swap
-    repair_timing -hold -hold_margin 15 -skip_pin_swap
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
     estimate_parasitics -global_routing

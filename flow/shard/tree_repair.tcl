@@ -15,10 +15,8 @@ set_opt_config -close_reachable 1
 repair_timing -setup -skip_pin_swap
 
 # HOLD
-# 15 ps above the corners' own figure covers extraction, and the few ps that
-# flat timing at the top reads worse than the shard alone. The SRAM inputs
-# take their 50 ps hold from its Liberty view.
-repair_timing -hold -hold_margin 15 -skip_pin_swap
+# The SRAM inputs take their 50 ps hold from its Liberty view.
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 
 detailed_placement
 check_placement

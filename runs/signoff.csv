@@ -1,0 +1,18 @@
+name,figure,value
+udr_shard,bench_ack_rate_pct,100
+udr_shard,bench_send_latency_cycles,9
+udr_shard,bench_send_rate_pct,100
+udr_shard,bench_workload_end_ns,10344.1
+udr_shard,bench_workload_start_ns,936.1
+udr_shard,cell_area_um2,1993.3
+udr_shard,core_area_um2,15250.9
+udr_shard,die_area_um2,15250.9
+udr_shard,excepted_endpoints,0
+udr_shard,exceptions,2
+udr_shard,hold_slack_ns,0.025085
+udr_shard,period_ns,1.176
+udr_shard,power_mw,24.4558
+udr_shard,setup_slack_ns,0.102233
+udr_shard,synth_cells,9774
+udr_shard,timed_endpoints,12686
+udr_shard,wire_length_um,140978
