@@ -118,11 +118,11 @@ signoff-early: $(SHARD_PLACED_DEF) $(TOP_NETLIST)
 
 ci:
 	signoff lock
-	$(SIGNOFF_RUN) signoff/udr_shard.toml --only lock,design,bench --out $(BUILD)/signoff-ci/udr_shard
-	$(SIGNOFF_RUN) signoff/udr_shim.toml --only lock,design,bench --out $(BUILD)/signoff-ci/udr_shim
+	$(SIGNOFF_RUN) signoff/udr_shard.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/udr_shard
+	$(SIGNOFF_RUN) signoff/udr_shim.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/udr_shim
 	$(MAKE) place-shard
 	$(MAKE) equiv-shard
-	$(MAKE) synth-top
+	$(MAKE) synth-top views-shard
 	$(MAKE) signoff-early
 	python3 scripts/check_floorplan.py --level shard --lef-dir $(KIT_LEF_DIR) $(SHARD_PLACED_DEF)
 

@@ -12,6 +12,7 @@ SHARD_PLACED_DEF := $(SHARD_PLACE)/udr_shard.def
 SHARD_PLACED_NETLIST := $(SHARD_PLACE)/udr_shard.v
 SHARD_LEF := $(SHARD_VIEWS)/udr_shard.lef
 SHARD_LIB_SS := $(SHARD_VIEWS)/udr_shard_ss.lib
+SHARD_LIB_TT := $(SHARD_VIEWS)/udr_shard_tt.lib
 SHARD_LIB_FF := $(SHARD_VIEWS)/udr_shard_ff.lib
 TOP_PLACED_DEF := $(TOP_PLACE)/udr_shim.def
 
@@ -66,6 +67,9 @@ $(SHARD_LIB_SS): $(SHARD_PLACE)/5_detail_place.odb flow/shard/views.tcl
 $(SHARD_LIB_FF): $(SHARD_PLACE)/5_detail_place.odb flow/shard/views.tcl
 	$(call run_layout,$(SHARD_PLACE),flow/shard/views.tcl,views_ff,$(SHARD_ENV) VIEWS=$(SHARD_VIEWS) VIEW=ff)
 
+$(SHARD_LIB_TT): $(SHARD_PLACE)/5_detail_place.odb flow/shard/views.tcl
+	$(call run_layout,$(SHARD_PLACE),flow/shard/views.tcl,views_tt,$(SHARD_ENV) VIEWS=$(SHARD_VIEWS) VIEW=tt)
+
 # TOP
 $(eval $(call place_stage,top,$(TOP_PLACE),$(TOP_ENV),1_floorplan,$(TOP_NETLIST) $(TOP_SDC) $(SHARD_LEF) $(SHARD_LIB_SS) flow/top/power.tcl))
 $(eval $(call place_stage,top,$(TOP_PLACE),$(TOP_ENV),2_scan_swap,$(TOP_PLACE)/1_floorplan.odb))
@@ -83,7 +87,7 @@ $(TOP_PLACE)/placed_metrics.json: $(TOP_PLACE)/5_detail_place.odb flow/top/repor
 
 floorplan-shard: $(SHARD_PLACE)/1_floorplan.odb
 place-shard: $(SHARD_PLACE)/placed_metrics.json
-views-shard: $(SHARD_LEF) $(SHARD_LIB_SS) $(SHARD_LIB_FF)
+views-shard: $(SHARD_LEF) $(SHARD_LIB_SS) $(SHARD_LIB_TT) $(SHARD_LIB_FF)
 floorplan-top: $(TOP_PLACE)/1_floorplan.odb
 place-top: $(TOP_PLACE)/placed_metrics.json
 
