@@ -1,5 +1,8 @@
 SYNTH := gatesyn
 PNR := laypnr
+# Settings and repairs that only this place-and-route tool has, sourced by the
+# layout scripts.
+export TOOL_HOOKS := $(CURDIR)/tools/hooks
 SIM := poppy
 EQUIV := eqcheck
 

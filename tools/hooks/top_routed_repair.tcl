@@ -1,0 +1,1 @@
+repair_routed_timing -more_rounds -hold_margin 8 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
