@@ -71,6 +71,87 @@ for {set i 0} {$i < $count} {incr i} {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $shard_halo -halo_width_y $shard_halo -row_min_width 5
 
+# The rows above and below each shard are closed to cells. Repeaters on the
+# wires over the shards then stand in the channels, where the wires pass, and
+# not in the margins, from which every wire would climb back over the shard's
+# edge to its pins. The taps under the closed rows go, and each stretch of a
+# margin row in a channel gets a tap of its own.
+set block [ord::get_db_block]
+set halo [ord::microns_to_dbu $shard_halo]
+set closed {}
+set spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend closed [list [$box xMin] 0 [$box xMax] [expr {[$box yMin] - $halo}]]
+        lappend closed [list [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] [ord::microns_to_dbu $die_height]]
+        lappend spans [list [$box xMin] [$box xMax]]
+    }
+}
+set spans [lsort -integer -index 0 $spans]
+
+proc overlaps {box x1 y1 x2 y2} {
+    return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
+}
+
+set removed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_master} {
+        continue
+    }
+    foreach area $closed {
+        if {[overlaps [$inst getBBox] {*}$area]} {
+            odb::dbInst_destroy $inst
+            incr removed
+            break
+        }
+    }
+}
+foreach area $closed {
+    odb::dbBlockage_create $block {*}$area
+}
+
+set tap_cell [[ord::get_db] findMaster $tap_master]
+set added 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    for {set i 0} {$i < [llength $spans] - 1} {incr i} {
+        set left [lindex $spans $i 1]
+        set right [lindex $spans $i+1 0]
+        if {![overlaps $box $left [$box yMin] $right [$box yMax]]} {
+            continue
+        }
+        set inside 0
+        foreach area $closed {
+            lassign $area x1 y1 x2 y2
+            if {[$box yMin] >= $y1 && [$box yMax] <= $y2} {
+                set inside 1
+            }
+        }
+        set tapped 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq $tap_master && [overlaps [$inst getBBox] $left [$box yMin] $right [$box yMax]]} {
+                set tapped 1
+                break
+            }
+        }
+        if {!$inside || $tapped} {
+            continue
+        }
+        set x [expr {[$box xMin] + (($left + $right) / 2 - [$box xMin]) / $site * $site}]
+        set tap [odb::dbInst_create $block $tap_cell TAP_CHANNEL_$added]
+        $tap setOrient [$row getOrient]
+        $tap setLocation $x [$box yMin]
+        $tap setPlacementStatus FIRM
+        incr added
+    }
+}
+puts "floorplan: [llength $closed] margins closed, $removed taps removed, $added channel taps added"
+
+# POWER GRID
+source [file join [file dirname [info script]] power.tcl]
+
 # PINS
 # Send interface, clock and reset on the north edge and the acknowledgment and
 # retransmit interfaces on the south edge, both over the centre column; APB and
@@ -85,10 +166,34 @@ set_io_pin_constraint -pin_names [lsort -dictionary [names_of [get_ports {apb_* 
     -region left:[format %.3f-%.3f $pin_margin [expr {$die_height / 2}]]
 set_io_pin_constraint -pin_names [lsort -dictionary [names_of [get_ports {scan_*}]]] \
     -region left:[format %.3f-%.3f [expr {$die_height / 2}] [expr {$die_height - $pin_margin}]]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
-# POWER GRID
-source [file join [file dirname [info script]] power.tcl]
+# The M5 straps of the grid run out to the north and south edges, and a pin
+# beside one breaks the spacing to the strap and its vias: those stretches of
+# the edges are left free.
+set block [ord::get_db_block]
+set excluded {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+                continue
+            }
+            set left [format %.3f [expr {[ord::dbu_to_microns [$box xMin]] - 0.2}]]
+            set right [format %.3f [expr {[ord::dbu_to_microns [$box xMax]] + 0.2}]]
+            if {[$box yMin] == 0} {
+                lappend excluded -exclude bottom:$left-$right
+            }
+            if {[ord::dbu_to_microns [$box yMax]] >= $die_height - 0.001} {
+                lappend excluded -exclude top:$left-$right
+            }
+        }
+    }
+}
+puts "pins: [expr {[llength $excluded] / 2}] stretches of edge beside straps left free"
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$excluded
 
 report_design_area
 save_stage 1_floorplan
