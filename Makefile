@@ -114,7 +114,7 @@ banned-cells: $(SHARD_NETLIST) $(TOP_NETLIST)
 # SIGN-OFF
 signoff-early: $(SHARD_PLACED_DEF) $(TOP_NETLIST)
 	$(SIGNOFF_RUN) signoff/udr_shard.toml --early $(SHARD_PLACED_DEF) --out $(BUILD)/signoff-early/udr_shard
-	$(SIGNOFF_RUN) signoff/udr_shim.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff-early/udr_shim
+	$(SIGNOFF_RUN) signoff/udr_shim.toml --early $(TOP_NETLIST) -D shard_views=$(SHARD_VIEWS) --out $(BUILD)/signoff-early/udr_shim
 
 ci:
 	signoff lock

@@ -1,6 +1,10 @@
 include = "signoff/udr_shim.limits.toml"
 design = "designs/udr_shim.json"
 
+[vars]
+# Early sign-off in CI reads the placed shard's views instead.
+shard_views = "build/udr_shard/final"
+
 [files]
 synth = "build/udr_shim/synth/udr_shim.v"
 def = "build/udr_shim/final/udr_shim.def"
@@ -12,9 +16,9 @@ model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "udr_shard"
-lef = "build/udr_shard/final/udr_shard.lef"
+lef = "$shard_views/udr_shard.lef"
 gds = "build/udr_shard/final/udr_shard.gds"
-lib = { slow = "build/udr_shard/final/udr_shard_ss.lib", typical = "build/udr_shard/final/udr_shard_tt.lib", fast = "build/udr_shard/final/udr_shard_ff.lib" }
+lib = { slow = "$shard_views/udr_shard_ss.lib", typical = "$shard_views/udr_shard_tt.lib", fast = "$shard_views/udr_shard_ff.lib" }
 
 [[mode]]
 name = "func"
