@@ -102,7 +102,7 @@ Second review
      - A slow sweep can miss a deadline forever. The 12-bit time wraps every 4,096 ticks, a passed deadline looks passed for only 2,048 of them, and a round longer than that can step over the window each time.
      - high
      - A sweep round is held under 2,048 ticks by capping the interval, and time stops while a due sweep waits for retransmit credits.
-     - sweep (largest interval at the smallest tick, ``rtx_ready`` held low, deadlines near the wrap)
+     - apb (TICK below its minimum with SWEEP_INTERVAL 4096: the retransmit comes within one round of 7,936 cycles), sweep (``rtx_ready`` held low with every credit in use: time stands still)
    * - 4
      - Ready outputs forced low asynchronously from the reset port change in the middle of a neighbour's clock cycle and can make the neighbour's flops metastable.
      - medium
@@ -135,14 +135,37 @@ Found while deriving the specification
      - With the sweep interval capped at exactly ``8 * TICK``, a round is exactly 2,048 ticks at the top. The variable wait inside the shard (up to 4 cycles and the read phase) can then make two visits of a set see ``now`` values 2,049 apart, which misses a passed deadline for one wrap.
      - medium
      - The cap is ``8 * max(TICK, 4) - 1`` cycles, which leaves 256 cycles of margin per round.
-     - sweep (largest interval at TICK 4, deadline placed at the last tick of a round)
+     - apb (TICK below 4 and SWEEP_INTERVAL 4096: retransmits come 7,936 cycles apart, within one round)
    * - 2
      - With the give-up test written as ``retry == RETRY_LIMIT``, lowering RETRY_LIMIT below an entry's count lets it retransmit until its 4-bit count wraps, up to 16 more times.
      - low
      - The test is ``retry >= RETRY_LIMIT``.
-     - sweep (RETRY_LIMIT lowered while an entry has retried)
+     - apb (RETRY_LIMIT 5 and 10 give exactly that many retransmits). Lowering the limit under an entry that has retried is not tested.
    * - 3
      - A core reset of 16 cycles (18.8 ns) ends before the APB side can finish a capture that started on a status ``req`` just before the reset (up to 3 ``pclk`` edges, 30 ns). The core then reloads the holding register under that capture.
      - medium
      - ``rst_n`` must stay low for at least 32 ``clk`` cycles.
-     - reset_core, reset_both (``rst_n`` of exactly 32 cycles in each cycle of a status transfer)
+     - reset_core, reset_both (``rst_n`` of exactly 32 cycles in mid-traffic at several points). A reset placed in each cycle of a status transfer is not tested separately.
+
+Found by the protocol models
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A first PSN of ``{now, 12'h000}`` repeats for two lives of one key that start within one tick. The peer takes the new life's first packet for a duplicate, acknowledges it, and the shim retires it undelivered.
+     - high
+     - The low half of the first PSN is the shard's insertion count.
+     - the protocol models (messages_reuse), window and order (first PSNs checked against the count)
+   * - 2
+     - After a give-up or an eviction with packets still in the network, an old copy of the earlier life's first packet can restart the peer, and its acknowledgment retires a packet of the new life.
+     - medium
+     - None in the block. The shim keeps no quiet time before a key is inserted again, so the network's packet lifetime must be shorter than the time an entry takes to become idle and be evicted or aged out. The specification states this.
+     - the protocol models (messages_stale). Still open as a weakness of the protocol.

@@ -48,3 +48,4 @@ shard-route-04,udr_shard,global route,92.3,0.0,25.0,861,not run,1944.9,13812
 shard-route-04,udr_shard,routed,97.3,0.0,26.2,861,0,1993.3,14475
 shard-route-04,udr_shard,signoff,102.2,0.0,25.1,861,0,1993.3,14475
 top-signoff-01,udr_shim,signoff,-9.8,-9.8,10.9,0,1,4773.0,28847
+top-route-14,udr_shim,routed,-344.9,-14663.8,10.6,not run,not run,5700.2,34184

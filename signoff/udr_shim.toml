@@ -88,7 +88,7 @@ load_ff = 4.0
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "g_shard*.u_shard/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
 
