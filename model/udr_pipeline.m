@@ -224,7 +224,7 @@ begin
   return a.kind != ACK | a.psn = b.psn;
 end;
 
--- PIPELINE HELPERS
+-- PIPELINE FUNCTIONS
 
 procedure ClearOperation(var operation : operation_t);
 begin
