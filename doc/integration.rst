@@ -39,15 +39,20 @@ The south budgets are larger because that neighbour sits across a channel. Hold 
 Pins
 ----
 
-=================================================== ======= ========================= ======================
-pins                                                edge    position                  layers
-=================================================== ======= ========================= ======================
-``snd_req_*``, ``snd_rsp_*``                        north   over the centre column    M4, M6
-``clk``, ``rst_n``                                  north   centre                    M4, M6
-``ack_*``, ``rtx_*``                                south   over the centre column    M4, M6
-``apb_*``, ``pclk``, ``presetn``                    west    west column               M4, M6
-``scan_en``, ``scan_in``, ``scan_out``              west    west column               M4, M6
-=================================================== ======= ========================= ======================
+=================================================== ======= ================================= ======
+pins                                                edge    position                          layer
+=================================================== ======= ================================= ======
+``snd_req_*``, ``snd_rsp_*``                        north   over the centre column            M5
+``clk``, ``rst_n``                                  north   over the centre column            M5
+``ack_*``, ``rtx_*``                                south   over the centre column            M5
+``scan_in[4i+k]``, ``scan_out[4i+k]``, k = 0 to 3   south   beside shard i's pin edge         M5
+``apb_*``, ``pclk``, ``presetn``                    west    west column                       M4
+``scan_en``, ``scan_in[4N]``, ``scan_out[4N]``      west    west column                       M4
+=================================================== ======= ================================= ======
+
+Shard i's chain pins stand in the channel on the side of its pins (east of a
+west shard, west of an east shard), or at the end of the centre column for
+the two shards beside it.
 
 The east edge has no pins. The block routes signals up to M7, and M8 and M9 carry power only, so the chip cannot route signals over the block.
 
@@ -62,10 +67,10 @@ Supply and IR drop
 Scan
 ----
 
-* ``4 * NUM_SHARDS + 1`` chains, 33 at eight shards, on ``scan_in`` and ``scan_out`` at the west edge.
-* Chains 0 to 31 are on ``clk``. Each holds a slice of the top's ``clk`` flops followed by one of the four chains of a shard, about 1,030 flops each. Chain 32 holds the ``pclk`` flops.
+* ``4 * NUM_SHARDS + 1`` chains, 33 at eight shards, on ``scan_in`` and ``scan_out``. The pins of chain ``4i + k`` stand on the south edge beside shard i; those of the last chain on the west edge.
+* Chains 0 to 31 are on ``clk``. Chain ``4i + k`` runs through chain k of shard i, entered from its own ``scan_in`` pin, and then through a slice of the top's ``clk`` flops to its ``scan_out`` pin: 916 or 917 flops each at eight shards (top-route-17). Chain 32 holds the 217 ``pclk`` flops.
 * Clocks are never mixed in a chain, so no lock-up latch is needed inside the block.
-* Shift at 100 MHz on both clocks with ``scan_en`` high. One load takes about 10.3 us.
+* Shift at 100 MHz on both clocks with ``scan_en`` high. One load takes 917 cycles, about 9.2 us.
 * Clock gates are integrated clock gates with their test enable on ``scan_en``.
 
 Hand-off views

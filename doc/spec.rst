@@ -277,7 +277,7 @@ die                         920 x 184 um 794 x 159 um
 ratio                       5.0          5.0
 =========================== ============ =======================================================
 
-At eight shards the width is 15 + 8 x 98 + 6 x 12 + 47 = 918 um, rounded to 920, and the height is 178 + 2 x 3 = 184 um. The centre column of 47 x 178 um holds the top's 16,000 cells, about 3,000 um2 with the merge buffers (8 x 8 results of 42 bits and 8 x 4 retransmits of 48 bits, about 4,200 flops), at 36%. It is kept wide because every request and return bus turns in it and the north and south pins land on it. The west column carries the APB and scan pins, about 150 in all, and a few hundred flops.
+At eight shards the width is 15 + 8 x 98 + 6 x 12 + 47 = 918 um, rounded to 920, and the height is 178 + 2 x 3 = 184 um. The centre column of 47 x 178 um holds the top's 16,000 cells, about 3,000 um2 with the merge buffers (8 x 8 results of 42 bits and 8 x 4 retransmits of 48 bits, about 4,200 flops), at 36%. It is kept wide because every request and return bus turns in it and the north and south pins land on it. The west column carries the APB pins, ``scan_en`` and the last chain's pins, and a few hundred flops.
 
 The request buses leave the centre on M6 over the shards, and each shard's return bus comes back separately. Repeaters sit in the plain channels about 110 um apart. The longest wire cycle is about 340 um, from the centre column to the pins of the outermost shard, and it is the path that the capacitance change hits hardest.
 
@@ -291,10 +291,11 @@ interface                      edge    placement
 ``clk``, ``rst_n``             north   centre
 ``ack_*``, ``rtx_*``           south   over the centre column, 132 pins
 APB, ``pclk``, ``presetn``     west    west column
-``scan_en``, ``scan_*``        west    west column
+``scan_en``, last chain         west    west column
+shard chains' ``scan_*``       south   beside each shard's pin edge
 ============================== ======= ==========================================
 
-Top-level pins are on M4 and M6. The send interface has 470 ps of external delay at each end, which leaves 671 ps inside the block after the 35 ps setup uncertainty. The south interfaces have 590 ps and leave 551 ps. Both budgets are met by the input and output registers under the pins in the centre column.
+Top-level pins are on M4 on the west edge and on M5 on the north and south edges. The send interface has 470 ps of external delay at each end, which leaves 671 ps inside the block after the 35 ps setup uncertainty. The south interfaces have 590 ps and leave 551 ps. Both budgets are met by the input and output registers under the pins in the centre column.
 
 Power grid and IR drop
 ----------------------
@@ -310,7 +311,7 @@ The shard's drop is estimated at about 0.2% because no cell is more than about 9
 Scan
 ----
 
-The design is full scan with synchronous resets. Scan flops are swapped in after the floorplan and chains are stitched by placement. Every shard has four chains on its ``scan_in[3:0]`` and ``scan_out[3:0]``, and the top's ``clk`` flops are stitched in front of the shard chains. A separate chain holds the ``pclk`` flops. Chains never mix clocks.
+The design is full scan with synchronous resets. Scan flops are swapped in after the floorplan and chains are stitched by placement. Every shard has four chains on its ``scan_in[3:0]`` and ``scan_out[3:0]``. Each is entered from a ``scan_in`` port of the top, as the RTL connects it, and the top's ``clk`` flops are stitched after the shard chains, from the shard's ``scan_out`` pin to the chain's ``scan_out`` port. A separate chain holds the ``pclk`` flops. Chains never mix clocks.
 
 ================ =============================================================
 item             value

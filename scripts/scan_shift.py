@@ -25,8 +25,8 @@ def read_text(path):
 
 
 # CHAIN RECORD
-# The stitch stage prints one line a chain. A top chain runs through its own
-# flops and then through one chain of a shard, so its length is the sum.
+# The stitch stage prints one line a chain. A top chain runs through one chain
+# of a shard and then through its own flops, so its length is the sum.
 def shard_chains(log):
     lengths = {}
     for match in re.finditer(r"^scan: chain (\d+) has (\d+) flops$", read_text(log), re.M):
@@ -39,7 +39,7 @@ def shard_chains(log):
 def top_chains(log, shard):
     chains = {}
     text = read_text(log)
-    for match in re.finditer(r"^scan: chain (\d+) has (\d+) top flops before \S+$", text, re.M):
+    for match in re.finditer(r"^scan: chain (\d+) has (\d+) top flops after \S+$", text, re.M):
         index = int(match.group(1))
         length = int(match.group(2)) + shard[index % len(shard)]["length"]
         chains[index] = {"length": length, "clock": "clk"}

@@ -198,9 +198,10 @@ proc split_evenly {items count} {
 }
 
 # SCAN STITCH
-# Each chain starts at its scan input port and feeds its tail: an output
-# port, or an input pin of a hardened block given as INSTANCE/PIN. Shifting
-# inverts at every SDFH, which has QN only.
+# Each chain starts at its head, a scan input port or an output pin of a
+# hardened block given as INSTANCE/PIN, and feeds its tail: an output port, or
+# an input pin of a hardened block. Shifting inverts at every SDFH, which has
+# QN only.
 proc stitch_chain {flops head tail} {
     set block [ord::get_db_block]
     for {set i [expr {[llength $flops] - 1}]} {$i >= 0} {incr i -1} {
@@ -209,7 +210,13 @@ proc stitch_chain {flops head tail} {
             break
         }
     }
-    set from [[$block findBTerm $head] getNet]
+    # The head is a port, or a pin INSTANCE/PIN whose net the chain extends.
+    set port [$block findBTerm $head]
+    if {$port ne "NULL" && $port ne ""} {
+        set from [$port getNet]
+    } else {
+        set from [[$block findITerm $head] getNet]
+    }
     foreach flop $flops {
         set pin [$flop findITerm SI]
         if {[$pin getNet] ne "NULL" && [$pin getNet] ne ""} {
@@ -220,9 +227,26 @@ proc stitch_chain {flops head tail} {
     }
     set port [$block findBTerm $tail]
     if {$port ne "NULL" && $port ne ""} {
+        # An output port with a buffer of its own keeps it: the chain feeds
+        # the buffer.
         set old [$port getNet]
-        $port disconnect
-        $port connect $from
+        set buffer ""
+        if {$old ne "NULL" && $old ne ""} {
+            foreach term [$old getITerms] {
+                if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+                    set buffer [$term getInst]
+                }
+            }
+        }
+        if {$buffer ne ""} {
+            set pin [$buffer findITerm A]
+            set old [$pin getNet]
+            $pin disconnect
+            $pin connect $from
+        } else {
+            $port disconnect
+            $port connect $from
+        }
         remove_unloaded_ties [list $old]
     } else {
         set pin [$block findITerm $tail]

@@ -154,18 +154,48 @@ source [file join [file dirname [info script]] power.tcl]
 
 # PINS
 # Send interface, clock and reset on the north edge and the acknowledgment and
-# retransmit interfaces on the south edge, both over the centre column; APB and
-# scan on the west edge; none on the east edge.
+# retransmit interfaces on the south edge, both over the centre column; APB,
+# scan_en and the pclk chain on the west edge; none on the east edge.
+#
+# Each shard's four chains enter and leave it on their own ports, as the RTL
+# connects them, and the top's clk flops follow each shard's chain (see the
+# stitch stage). Those ports stand on the south edge beside the shard's pin
+# edge, where its scan pins are, 4 um above its south edge: in the channel
+# east of a west shard and west of an east shard, and for the two shards
+# beside the centre column at that column's ends. A scan input then reaches
+# its shard in some 20 um, so that in func mode its budget holds.
 set pin_margin 3.0
-set centre_range [format %.3f-%.3f [expr {$centre_west + $pin_margin}] [expr {$centre_east - $pin_margin}]]
+set scan_width 8.0
+set centre_range [format %.3f-%.3f [expr {$centre_west + $scan_width + $pin_margin}] \
+    [expr {$centre_east - $scan_width - $pin_margin}]]
 set_io_pin_constraint -pin_names [lsort -dictionary [names_of [get_ports {clk rst_n snd_*}]]] \
-    -region top:$centre_range
+    -region top:[format %.3f-%.3f [expr {$centre_west + $pin_margin}] [expr {$centre_east - $pin_margin}]]
 set_io_pin_constraint -pin_names [lsort -dictionary [names_of [get_ports {ack_* rtx_*}]]] \
     -region bottom:$centre_range
 set_io_pin_constraint -pin_names [lsort -dictionary [names_of [get_ports {apb_* pclk presetn}]]] \
     -region left:[format %.3f-%.3f $pin_margin [expr {$die_height / 2}]]
-set_io_pin_constraint -pin_names [lsort -dictionary [names_of [get_ports {scan_*}]]] \
+set shard_chains 4
+set pclk_chain [expr {$count * $shard_chains}]
+set_io_pin_constraint -pin_names [list scan_en "scan_in\[$pclk_chain\]" "scan_out\[$pclk_chain\]"] \
     -region left:[format %.3f-%.3f [expr {$die_height / 2}] [expr {$die_height - $pin_margin}]]
+for {set i 0} {$i < $count} {incr i} {
+    if {$i < $half} {
+        set edge [expr {$west_column + $i * ($shard_width + $shard_channel) + $shard_width}]
+        set left [expr {$edge + 1.0}]
+        set right [expr {$edge + ($i == $half - 1 ? $scan_width : $shard_channel - 1.0)}]
+    } else {
+        set edge [expr {$centre_east + ($i - $half) * ($shard_width + $shard_channel)}]
+        set left [expr {$edge - ($i == $half ? $scan_width : $shard_channel - 1.0)}]
+        set right [expr {$edge - 1.0}]
+    }
+    regexp {(\d+)\D*$} [lindex $shards $i 1] -> index
+    set names {}
+    for {set k 0} {$k < $shard_chains} {incr k} {
+        set chain [expr {$index * $shard_chains + $k}]
+        lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    set_io_pin_constraint -pin_names $names -region bottom:[format %.3f-%.3f $left $right]
+}
 
 # The M5 straps of the grid run out to the north and south edges, and a pin
 # beside one breaks the spacing to the strap and its vias: those stretches of

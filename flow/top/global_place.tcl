@@ -11,7 +11,28 @@ load_stage 2_scan_swap
 # between shards stay open to repeaters.
 source [file join [file dirname [info script]] .. common scan.tcl]
 
+# PORT BUFFERS
+# Every port that switches gets a buffer between it and the logic, put in
+# before placement so that it is placed, and fenced, with the rest. The
+# buffers of the scan ports join no fence: those of the shards' chains stand
+# between the south edge and the shard's scan pins, far from either column.
 set block [ord::get_db_block]
+set before [llength [$block getInsts]]
+buffer_ports -inputs -outputs
+puts "ports: [expr {[llength [$block getInsts]] - $before}] port buffers"
+set unfenced {}
+foreach port [$block getBTerms] {
+    if {![string match scan_in* [$port getName]] && ![string match scan_out* [$port getName]]} {
+        continue
+    }
+    foreach term [[$port getNet] getITerms] {
+        set inst [$term getInst]
+        if {![[$inst getMaster] isBlock]} {
+            dict set unfenced [$inst getName] 1
+        }
+    }
+}
+
 set core_cells {}
 set queue {}
 foreach inst [$block getInsts] {
@@ -82,7 +103,7 @@ odb::dbBox_create $centre [expr {[lindex $spans [expr {$half - 1}] 1] + $halo}] 
     [expr {[lindex $spans $half 0] - $halo}] [$die yMax]
 set counts {west_column 0 centre_column 0}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed] || [dict exists $unfenced [$inst getName]]} {
         continue
     }
     if {[dict exists $core_cells [$inst getName]]} {

@@ -21,9 +21,12 @@ foreach shard [lsort -integer -index 0 $shards] {
 set core_chains [expr {4 * [llength $shards]}]
 
 # CHAINS
-# The top's clk flops go in front of the shards' chains, the westmost flops
-# with the westmost shard's chains, so that no chain runs back and forth
-# across the block. The pclk flops form the last chain on their own.
+# Each shard's chain comes first, entered from its own scan_in port as the
+# RTL connects it, and the top's clk flops follow it, from the shard's
+# scan_out pin to the chain's scan_out port. The shards' inputs then stay as
+# the RTL has them. The westmost flops go with the westmost shard's chains,
+# so that no chain runs back and forth across the block. The pclk flops form
+# the last chain on their own.
 set domains [scan_flops_by_clock]
 foreach clock [dict keys $domains] {
     if {$clock ni {clk pclk}} {
@@ -44,8 +47,9 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
         lappend flops [lindex $item 1]
     }
     set shard [dict get $shard_names $index]
-    set length [stitch_chain [serpentine $flops 5.4] scan_in\[$chain\] "$shard/scan_in\[[expr {$chain % 4}]\]"]
-    puts "scan: chain $chain has $length top flops before $shard"
+    set head "$shard/scan_out\[[expr {$chain % 4}]\]"
+    set length [stitch_chain [serpentine $flops 5.4] $head scan_out\[$chain\]]
+    puts "scan: chain $chain has $length top flops after $shard"
 }
 set length [stitch_chain [serpentine [dict get $domains pclk] 5.4] \
     scan_in\[$core_chains\] scan_out\[$core_chains\]]
