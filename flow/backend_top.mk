@@ -8,11 +8,13 @@ TOP_FINAL_DEF := $(TOP_FINAL)/udr_shim.def
 TOP_FINAL_GDS := $(TOP_FINAL)/udr_shim.gds
 TOP_SHARD_VIEWS ?= $(BUILD)/udr_shard/final
 TOP_SHARD_VIEW_FILES := $(TOP_SHARD_VIEWS)/udr_shard.lef \
-    $(TOP_SHARD_VIEWS)/udr_shard_ss.lib $(TOP_SHARD_VIEWS)/udr_shard_ff.lib
+    $(TOP_SHARD_VIEWS)/udr_shard_ss.lib $(TOP_SHARD_VIEWS)/udr_shard_tt.lib \
+    $(TOP_SHARD_VIEWS)/udr_shard_ff.lib
 
 TOP_BACKEND_COMMON := $(LAYOUT_COMMON) flow/top/backend.tcl $(wildcard tools/hooks/*.tcl)
 TOP_ROUTE_ENV := $(TOP_ENV) SHARD_LEF=$(TOP_SHARD_VIEWS)/udr_shard.lef \
     SHARD_LIB=$(TOP_SHARD_VIEWS)/udr_shard_ss.lib SHARD_LIB_FF=$(TOP_SHARD_VIEWS)/udr_shard_ff.lib \
+    SHARD_LIB_TT=$(TOP_SHARD_VIEWS)/udr_shard_tt.lib \
     PLACED=$(TOP_PLACE)/5_detail_place.odb FINAL=$(TOP_FINAL)
 
 # $(call top_backend_stage,STAGE,INPUTS)

@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] .. common report.tcl]
 
 # CORNERS
 # From the clock tree on, setup and hold are repaired at the slow and the fast
-# corner together. The SRAM has one timing view, which serves both.
+# corner together, and slew at the typical one too: sign-off found three pins
+# over the slew limit at TT alone in top-route-16. The SRAM has one timing
+# view, which serves all three.
 proc read_corners {} {
     global lib_dir lef_dir sram_master
     read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -13,8 +15,9 @@ proc read_corners {} {
     read_lef $lef_dir/$sram_master.lef
     read_lef $::env(SHARD_LEF)
 
-    define_corners slow fast
-    foreach {corner kit_corner shard_lib} [list slow SS $::env(SHARD_LIB) fast FF $::env(SHARD_LIB_FF)] {
+    define_corners slow typical fast
+    foreach {corner kit_corner shard_lib} [list slow SS $::env(SHARD_LIB) \
+            typical TT $::env(SHARD_LIB_TT) fast FF $::env(SHARD_LIB_FF)] {
         foreach vt {RVT LVT SLVT} {
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
@@ -47,6 +50,17 @@ proc load_backend {odb} {
 
 proc set_backend_cell_choice {} {
     set_cell_choice
+}
+
+# SCAN ENABLE TREE
+# Both modes hold scan_en constant, so the timer gives its buffer tree no slew
+# and repair_design leaves the tree as it finds it. Sign-off judges that slew
+# all the same (97 SE pins over the limit in top-route-15), so the electrical
+# repairs run with scan_en free.
+proc repair_design_scan_free {args} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design {*}$args
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # HOLD REPAIR
@@ -85,7 +99,9 @@ proc report_stage {stage} {
     report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
         > $reports/${stage}_hold.rpt
     report_clock_skew > $reports/${stage}_skew.rpt
+    unset_case_analysis [get_ports scan_en]
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+    set_case_analysis 0 [get_ports scan_en]
     set functional [report_path_list $reports/${stage}_worst_paths.txt 200]
     set metrics [list stage $stage]
     lappend metrics {*}[timing_figures] functional_wns_ps $functional

@@ -175,7 +175,7 @@ set_opt_config -close_reachable 1
 # Slew and load are repaired with a margin, because the estimates came out
 # short of the extracted loads on the long wires, and the shards' outputs
 # allow only 23 fF.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design_scan_free -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap
 repair_hold 12
 
