@@ -49,3 +49,10 @@ shard-route-04,udr_shard,routed,97.3,0.0,26.2,861,0,1993.3,14475
 shard-route-04,udr_shard,signoff,102.2,0.0,25.1,861,0,1993.3,14475
 top-signoff-01,udr_shim,signoff,-9.8,-9.8,10.9,0,1,4773.0,28847
 top-route-14,udr_shim,routed,-344.9,-14663.8,10.6,not run,not run,5700.2,34184
+top-route-15,udr_shim,routed,75.4,0.0,11.7,0,0,4546.8,26539
+top-route-15,udr_shim,signoff (partial),78.8,0.0,10.9,0,0,4546.8,26539
+top-route-16,udr_shim,routed,52.7,0.0,9.9,0,0,4615.8,27223
+top-route-16,udr_shim,signoff (partial),57.8,0.0,10.5,0,0,4615.8,27223
+top-route-17,udr_shim,global route,48.3,0.0,11.0,0,not run,4576.3,27250
+top-route-17,udr_shim,routed,47.0,0.0,9.6,0,0,4576.3,27250
+top-route-17,udr_shim,signoff (partial),56.2,0.0,10.3,0,0,4576.3,27250
