@@ -126,8 +126,21 @@ ci:
 	$(MAKE) signoff-early
 	python3 scripts/check_floorplan.py --level shard --lef-dir $(KIT_LEF_DIR) $(SHARD_PLACED_DEF)
 
+# Every level is built to GDS first. Then each sign-off run and each group of
+# the project's own checks (targets, which include flat timing, and the
+# outline record) runs even when one before it failed, so that one call gives
+# every figure; the call fails if any of them did.
+SIGNOFF_STEPS := \
+    "$(SIGNOFF_RUN) signoff/udr_shard.toml --out $(BUILD)/signoff/udr_shard" \
+    "$(SIGNOFF_RUN) signoff/udr_shim.toml --out $(BUILD)/signoff/udr_shim" \
+    "$(MAKE) targets" "$(MAKE) frozen-outline-check"
+
 signoff:
-	$(MAKE) gds-shard gds-top xcheck banned-cells scan-shift
-	$(SIGNOFF_RUN) signoff/udr_shard.toml --out $(BUILD)/signoff/udr_shard
-	$(SIGNOFF_RUN) signoff/udr_shim.toml --out $(BUILD)/signoff/udr_shim
-	$(MAKE) targets flat-timing frozen-outline-check
+	$(MAKE) gds-shard gds-top equiv-shard xcheck banned-cells scan-shift
+	failed=(); \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    $$step || failed+=("$$step"); \
+	done; \
+	for step in "$${failed[@]}"; do echo "FAILED: $$step"; done; \
+	test $${#failed[@]} -eq 0
