@@ -75,10 +75,25 @@ proc repair_hold {margin} {
 
 # The SDC is read again once the tree stands, so that the port budgets count
 # from the mean clock arrival at the registers.
+#
+# Flat across the hierarchy, the mean arrival that the budgets count from
+# takes in the shards' own registers, which the clock reaches later than the
+# top's at FF and earlier at SS: the project's flat timing found hold on the
+# clk outputs 21 ps short at FF (top-route-13), where the top alone had 11 ps
+# to spare, and then hold on the north and south inputs 15 ps short at SS
+# (top-route-18). The back end therefore repairs hold on those outputs and
+# inputs against an outside hold of 70 and 60 ps. The scan inputs keep their
+# own budget, since their setup is the top's tightest. Sign-off's constraints
+# are not changed by this.
 proc read_sdc_after_tree {} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
+    set reference [at_mean_arrival clk]
+    set outputs [get_ports {snd_req_ready snd_rsp_* ack_ready rtx_valid rtx_key* rtx_psn*}]
+    set_output_delay {*}$reference -min -70 $outputs
+    set inputs [get_ports {snd_req_valid snd_req_key* snd_req_tag* ack_valid ack_key* ack_psn* ack_sack* rtx_ready}]
+    set_input_delay {*}$reference -min -60 $inputs
     set_backend_cell_choice
 }
 
