@@ -130,9 +130,12 @@ ci:
 # the project's own checks (targets, which include flat timing, and the
 # outline record) runs even when one before it failed, so that one call gives
 # every figure; the call fails if any of them did.
+# SIGNOFF_RECORD=--record has the command write its figures to
+# runs/signoff.csv, which is then committed.
+SIGNOFF_RECORD ?=
 SIGNOFF_STEPS := \
-    "$(SIGNOFF_RUN) signoff/udr_shard.toml --out $(BUILD)/signoff/udr_shard" \
-    "$(SIGNOFF_RUN) signoff/udr_shim.toml --out $(BUILD)/signoff/udr_shim" \
+    "$(SIGNOFF_RUN) signoff/udr_shard.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shard" \
+    "$(SIGNOFF_RUN) signoff/udr_shim.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shim" \
     "$(MAKE) targets" "$(MAKE) frozen-outline-check"
 
 signoff:

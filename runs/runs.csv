@@ -56,3 +56,7 @@ top-route-16,udr_shim,signoff (partial),57.8,0.0,10.5,0,0,4615.8,27223
 top-route-17,udr_shim,global route,48.3,0.0,11.0,0,not run,4576.3,27250
 top-route-17,udr_shim,routed,47.0,0.0,9.6,0,0,4576.3,27250
 top-route-17,udr_shim,signoff (partial),56.2,0.0,10.3,0,0,4576.3,27250
+top-route-18,udr_shim,routed,38.3,0.0,9.6,0,0,4532.0,26732
+top-route-18,udr_shim,signoff (partial),49.1,0.0,10.7,0,0,4532.0,26732
+top-route-19,udr_shim,routed,16.9,0.0,9.8,0,0,4581.5,27069
+top-route-19,udr_shim,signoff (partial),20.8,0.0,10.7,0,0,4581.5,27069

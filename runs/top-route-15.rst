@@ -1,5 +1,5 @@
-Top fences, port buffers, scan order and scan enable tree
-=========================================================
+Top fences, port buffers, scan order, scan enable tree, flat port budgets
+=========================================================================
 
 The whole sign-off of top-route-13 left six items open at the top (setup on
 one return path, 31 slew pins, 67 bare ports, one router marker, and the
@@ -85,5 +85,45 @@ cell area                       4,773 um2     4,547 um2     4,616 um2     4,576 
 SLVT share                      6.8%          1.7%          2.5%          1.4%
 ==============================  ============  ============  ============  ============
 
-All four checks that were run on top-route-17 pass. The whole sign-off of
-the top is recorded in the run that follows.
+All four checks that were run on top-route-17 pass.
+
+Flat port budgets (top-route-18, -19)
+-------------------------------------
+
+The project's flat timing (top-route-13 with shard-route-04) missed hold by
+21 ps on the clk outputs at FF. Flat, the mean clock arrival that the port
+budgets count from takes in the shards' own registers, and the clock reaches
+those later than the top's registers at FF (381 against 306 ps on that
+path) and earlier at SS (463 against 608 ps). The back end now repairs hold
+on the clk outputs against an outside hold of 70 ps (top-route-18). Flat
+hold at FF then passed, and hold on the north and south inputs at SS missed
+by 15.2 ps, so those inputs got an outside hold of 60 ps as well
+(top-route-19). Sign-off's constraints are unchanged; the margins cost setup
+on the south inputs, which now hold the top's worst setup path:
+
+.. code-block:: text
+
+   setup/func/SS 0.020788 ns (at least 0), ack_sack[10] to u_ack_skid.head_data[10]$_SDFFE_PP0P_/D
+
+Flat timing of top-route-19 was run with the shard's parasitics of the whole
+sign-off of shard-route-04 and the top's of a sign-off run with ``--only``:
+
+==================  ==============  ==============  ==============
+flat, func mode     top-route-13    top-route-18    top-route-19
+==================  ==============  ==============  ==============
+setup, SS           -10 ps          +4.7 ps         +5.1 ps
+hold, SS            +18 ps          -15.2 ps        +14.5 ps
+hold, FF            -21 ps          +9.2 ps         +9.3 ps
+==================  ==============  ==============  ==============
+
+===================  ============  ============
+sign-off (partial)   top-route-18  top-route-19
+===================  ============  ============
+setup, SS            +49.1 ps      +20.8 ps
+hold                 +10.7 ps      +10.7 ps
+cells                26,732        27,069
+===================  ============  ============
+
+Parasitics, slack, electrical, clocks and routing pass on both. The whole
+sign-off runs on the layout that ``make signoff`` builds from a clean
+checkout.
