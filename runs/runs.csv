@@ -60,3 +60,8 @@ top-route-18,udr_shim,routed,38.3,0.0,9.6,0,0,4532.0,26732
 top-route-18,udr_shim,signoff (partial),49.1,0.0,10.7,0,0,4532.0,26732
 top-route-19,udr_shim,routed,16.9,0.0,9.8,0,0,4581.5,27069
 top-route-19,udr_shim,signoff (partial),20.8,0.0,10.7,0,0,4581.5,27069
+shard-route-05,udr_shard,routed,91.0,0.0,26.2,not run,0,1974.8,14502
+shard-route-05,udr_shard,signoff,98.1,0.0,24.7,not run,0,1974.8,14502
+shard-route-06,udr_shard,routed,84.0,0.0,26.1,not run,41,not run,not run
+shard-route-07,udr_shard,routed,92.9,0.0,26.2,not run,0,not run,not run
+top-route-20,udr_shim,routed,12.4,0.0,9.7,0,0,4616.8,27437

@@ -16,12 +16,16 @@ global_connect
 check_placement
 
 # ROUTE
+# Vias onto M1 pins stay inside the pins where they can. Left free, the router
+# set two vias just beside a pin and joined them with M1 across the pin, over
+# the cell's V0, which sign-off's DRC fails (V0.M1.AUX.3, shard-route-05).
+# Taking M1 from the router altogether left 41 violations (shard-route-06).
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.10
-detailed_route -bottom_routing_layer M1 -top_routing_layer M5 -output_drc $reports/route_drc.rpt -verbose 1
+detailed_route -bottom_routing_layer M1 -top_routing_layer M5 -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -output_drc $reports/route_drc.rpt -verbose 1
 
 # REPAIR ON ROUTED WIRES
 # A few long nets read more slew extracted than on their global route. The
@@ -39,6 +43,6 @@ detailed_placement
 filler_placement $fillers
 global_connect
 global_route -end_incremental
-detailed_route -bottom_routing_layer M1 -top_routing_layer M5 -output_drc $reports/route_drc.rpt -verbose 1
+detailed_route -bottom_routing_layer M1 -top_routing_layer M5 -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -output_drc $reports/route_drc.rpt -verbose 1
 
 save_stage 9_detail_route
