@@ -68,9 +68,9 @@ Scan
 ----
 
 * ``4 * NUM_SHARDS + 1`` chains, 33 at eight shards, on ``scan_in`` and ``scan_out``. The pins of chain ``4i + k`` stand on the south edge beside shard i; those of the last chain on the west edge.
-* Chains 0 to 31 are on ``clk``. Chain ``4i + k`` runs through chain k of shard i, entered from its own ``scan_in`` pin, and then through a slice of the top's ``clk`` flops to its ``scan_out`` pin: 916 or 917 flops each at eight shards (top-route-17). Chain 32 holds the 217 ``pclk`` flops.
+* Chains 0 to 31 are on ``clk``. Chain ``4i + k`` runs through chain k of shard i, entered from its own ``scan_in`` pin, and then through a slice of the top's ``clk`` flops to its ``scan_out`` pin: 916 to 918 flops each at eight shards (top-route-21). Chain 32 holds the 217 ``pclk`` flops.
 * Clocks are never mixed in a chain, so no lock-up latch is needed inside the block.
-* Shift at 100 MHz on both clocks with ``scan_en`` high. One load takes 917 cycles, about 9.2 us.
+* Shift at 100 MHz on both clocks with ``scan_en`` high. One load takes 918 cycles, about 9.2 us.
 * Clock gates are integrated clock gates with their test enable on ``scan_en``.
 
 Hand-off views

@@ -67,3 +67,5 @@ shard-route-07,udr_shard,routed,92.9,0.0,26.2,not run,0,not run,not run
 top-route-20,udr_shim,routed,12.4,0.0,9.7,0,0,4616.8,27437
 top-route-21,udr_shim,routed,14.5,0.0,8.8,0,0,4616.8,27437
 top-route-21,udr_shim,signoff (partial),19.0,0.0,10.4,0,0,4616.8,27437
+release-01,udr_shard,signoff,90.7,0.0,25.1,not run,0,1975.5,14512
+release-01,udr_shim,signoff,19.0,0.0,10.4,0,0,4616.8,27437

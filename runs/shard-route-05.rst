@@ -12,10 +12,12 @@ figure                     shard-route-04  shard-route-05  shard-route-07
 =========================  ==============  ==============  ==============
 setup, SS (flow)           +97.3 ps        +91.0 ps        +92.9 ps
 hold, FF (flow)            +26.2 ps        +26.2 ps        +26.2 ps
-setup, SS (sign-off)       +102.2 ps       +98.1 ps        see the release
-hold, FF (sign-off)        +25.1 ps        +24.7 ps        see the release
+setup, SS (sign-off)       +102.2 ps       +98.1 ps        +90.7 ps
+hold, FF (sign-off)        +25.1 ps        +24.7 ps        +25.1 ps
 router violations          0               0               0
 =========================  ==============  ==============  ==============
+
+The sign-off figures of shard-route-07 are from release-01.
 
 The whole sign-off of shard-route-05 (from ``make signoff`` on a clean
 checkout) passed every check but one DRC rule:
