@@ -23,3 +23,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: 98.064 x 155.52 um, from the 52% utilization target
+# with room for the larger cells of the kit update; the ECO keeps it
+[[goal]]
+figure = "die_area_um2"
+max = 15251.0

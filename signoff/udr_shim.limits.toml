@@ -63,6 +63,12 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Outline at RTL freeze: 918.0 x 183.6 um, 5:1, eight shards in one row; the
+# ECO keeps it
+[[goal]]
+figure = "die_area_um2"
+max = 168545.0
+
 # Sustained rate with both sources always valid and the sweeper running
 [[goal]]
 figure = "bench_send_rate_pct"
