@@ -1,8 +1,9 @@
 # SHARD
 set shard_width 98.064
 set shard_height 155.52
-set pin_channel 12.0
-set sram_edge_gap 2.0
+set pin_channel 15.5
+set sram_edge_gap 0.0
+set sram_corridor 2.16 ;# above the SRAM row, for the nets that join the pairs
 set sram_halo 1.08
 set tap_distance 25
 

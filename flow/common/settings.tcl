@@ -47,7 +47,7 @@ proc banned_by_kit_update {} {
     }
     set banned {}
     foreach name $names {
-        if {[regexp {^(AOI|OAI)333} $name]} {
+        if {[regexp {^(AOI|OAI|AO|OA)333} $name]} {
             lappend banned $name
         } elseif {[regexp {^(.*)xp\d+_ASAP7_75t_(\w+)$} $name -> base vt]} {
             foreach other $names {

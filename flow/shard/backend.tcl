@@ -41,6 +41,7 @@ proc load_routed_stage {file} {
     set_propagated_clock [all_clocks]
     set_cell_choice
     set_wire_estimates
+    set_placement_padding -global -left 1 -right 1
 }
 
 # Hold buffers were kept out of placement; from the tree on they are free.

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. common settings.tcl]
 
 load_stage 4_scan_stitch
+set_placement_padding -global -left 1 -right 1
 
 # REPAIR
 # The chains added a load to one output of every flop; slew, capacitance and

@@ -15,8 +15,11 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M5 -clock M2-M5
 
 # SRAM ROW
-# Two facing pairs along the north edge, each pair around a pin channel that
-# opens onto the logic below. Ways 0 and 1 form the west pair.
+# Two facing pairs, each around a pin channel that opens onto the logic below,
+# and flush with the east and west edges so that the channels get the width.
+# Ways 0 and 1 form the west pair. The row stands one macro step below the
+# north edge, where the address, enable and clock nets that join the pairs
+# cross on M2 and M4, which the SRAMs block.
 set srams [lsort -dictionary [names_of [get_cells -hierarchical -filter "ref_name == $sram_master"]]]
 if {[llength $srams] != 4} {
     error "expected four $sram_master instances, found [llength $srams]"
@@ -27,7 +30,7 @@ set sram_height [ord::dbu_to_microns [$sram_master_db getHeight]]
 
 set pair_width [expr {2 * $sram_width + $pin_channel}]
 set row_gap [expr {$shard_width - 2 * $pair_width - 2 * $sram_edge_gap}]
-set sram_y [snap_down [expr {$shard_height - $sram_height}] $macro_y_grid]
+set sram_y [snap_down [expr {$shard_height - $sram_height - $sram_corridor}] $macro_y_grid]
 set pair_x [list $sram_edge_gap [expr {$sram_edge_gap + $pair_width + $row_gap}]]
 foreach pair {0 1} {
     set x [snap_down [lindex $pair_x $pair] $macro_x_grid]

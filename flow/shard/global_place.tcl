@@ -32,9 +32,12 @@ foreach {west east} [lsort -integer -index 0 $srams] {
         [ord::dbu_to_microns $right] [ord::dbu_to_microns [$west_box yMax]]]
 }
 
-# The logic band has room to spare; a target above the average keeps the
-# logic near its pins and the channel mouths instead of spreading it thin.
-global_placement -timing_driven -routability_driven -density 0.45
+# The logic takes about a quarter of the band below the SRAMs. Packed against
+# the pins and the channel mouths, it left the mouths short of horizontal
+# tracks, so each cell keeps a free site at both sides and the target density
+# spreads the rest. Later legalizing keeps the same padding.
+set_placement_padding -global -left 1 -right 1
+global_placement -timing_driven -routability_driven -density 0.35
 
 report_design_area
 save_stage 3_global_place

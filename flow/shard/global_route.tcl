@@ -7,10 +7,9 @@ unset_case_analysis [get_ports scan_en]
 # LAYERS
 # Signals stay on M2 to M5, so the top's buses have M6 and M7 over the shard.
 # The clock keeps to M4 and M5, on which the tree was estimated. Each pin
-# channel takes about 540 nets of its two SRAMs through a 12.5 um mouth, which
+# channel takes about 540 nets of its two SRAMs through a 15 um mouth, which
 # the vertical M3 and M5 carry. Those two keep a tenth of their tracks back
-# for the router instead of a quarter, or the mouth counts fewer tracks than
-# nets.
+# for the router instead of a quarter.
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.10
@@ -31,10 +30,27 @@ for {set round 1} {$round <= 2} {incr round} {
     repair_timing -setup -skip_pin_swap
     repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
     detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+    tee -variable route_log {global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt}
     estimate_parasitics -global_routing
     slack_line "global route repaired $round"
 }
+
+# OVERFLOW
+# What the last update leaves over the adjusted capacity is what detailed
+# routing starts from; edges short of free tracks are counted apart.
+set overflow 0
+set short 0
+foreach line [split $route_log \n] {
+    if {[regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $line -> edges tracks]} {
+        set overflow $tracks
+    } elseif {[regexp {GRT-9014\] (\d+) gcell edges have more wires than free tracks} $line -> edges]} {
+        set short $edges
+    }
+}
+set file [open $reports/overflow.txt w]
+puts $file "overflow $overflow tracks over the adjusted capacity, $short gcell edges short of free tracks"
+close $file
+puts "global route overflow: $overflow tracks over the adjusted capacity, $short gcell edges short of free tracks"
 
 check_antennas -report_file $reports/antenna_global.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_global.rpt
