@@ -27,7 +27,7 @@ def read_settings():
     settings = {}
     with open(os.path.join(ROOT, "flow", "common", "floorplan.tcl")) as file:
         for line in file:
-            match = re.match(r"set (\w+) (-?[\d.]+)\s*$", line)
+            match = re.match(r"set (\w+) (-?[\d.]+)\s*(;#.*)?$", line)
             if match:
                 settings[match.group(1)] = float(match.group(2))
     return settings
@@ -214,7 +214,7 @@ class Netlist:
         return None
 
     def trace_chain(self, head):
-        net = self.port_net.get(head)
+        net = self.pin_net.get(head) if isinstance(head, tuple) else self.port_net.get(head)
         flops = []
         while net is not None and len(flops) < 100000:
             step = self.next_in_chain(net)
@@ -282,6 +282,7 @@ def check_chains(report, netlist, flops, chains):
     covered = {}
     for head, tail, clock in chains:
         members, end = netlist.trace_chain(head)
+        head = "/".join(head) if isinstance(head, tuple) else head
         report.check(f"chain {head} ends at {tail[1] if tail[0] == 'block' else tail}",
                      end is not None and (end[1] == tail[1:] if tail[0] == "block" else end == ("port", tail)),
                      f"{len(members)} flops, ends at {end}")
@@ -317,7 +318,7 @@ def check_shard(report, design, macros, settings):
     if len(srams) == 4:
         boxes = [box(sram, macros, scale) for sram in srams]
         report.check("SRAMs in one row on the north edge",
-                     len({round(b[1], 3) for b in boxes}) == 1 and all(die[3] - b[3] <= settings["sram_halo"] + 0.5 for b in boxes),
+                     len({round(b[1], 3) for b in boxes}) == 1 and all(die[3] - b[3] <= settings["sram_corridor"] + settings["sram_halo"] + 0.5 for b in boxes),
                      f"tops at {[round(b[3], 3) for b in boxes]}")
         orientations = [sram["orient"] for sram in srams]
         report.check("SRAM pairs face each other (MY, R0, MY, R0)", orientations == ["FN", "N", "FN", "N"],
@@ -445,6 +446,7 @@ def check_top(report, design, macros, settings, shard_count):
         "south": (r"(ack_|rtx_)", lambda x, y: abs(y - die[1]) < 0.1 and centre[0] <= x <= centre[1]),
         "west": (r"(apb_|pclk$|presetn$|scan_)", lambda x, y: abs(x - die[0]) < 0.1),
     }
+    pin_edges = [b[2] if index < half else b[0] for index, b in enumerate(boxes)]
     misplaced = []
     east = []
     for name, pin in design["pins"].items():
@@ -454,11 +456,18 @@ def check_top(report, design, macros, settings, shard_count):
         y = pin["y"] / scale
         if abs(x - die[2]) < 0.1:
             east.append(name)
-        rule = [test for pattern, test in sides.values() if re.match(pattern, name)]
-        if not rule or not rule[0](x, y):
+        chain = re.match(r"scan_(in|out)\[(\d+)\]$", name)
+        if chain and int(chain.group(2)) < 4 * len(boxes):
+            edge = pin_edges[int(chain.group(2)) // 4]
+            placed = abs(y - die[1]) < 0.1 and abs(x - edge) <= MAX_CHANNEL
+        else:
+            rule = [test for pattern, test in sides.values() if re.match(pattern, name)]
+            placed = bool(rule) and rule[0](x, y)
+        if not placed:
             misplaced.append(f"{name}({x:.1f},{y:.1f})")
     report.check("pins by edge: send, clock and reset north centre; acknowledgment and retransmit south centre; "
-                 "APB and scan west", not misplaced, f"{len(misplaced)}, first {misplaced[:3]}")
+                 "shard chains south beside their shard; APB, scan_en and the pclk chain west", not misplaced,
+                 f"{len(misplaced)}, first {misplaced[:3]}")
     report.check("no pin on the east edge", not east, " ".join(east[:5]))
     report.check("M8 and M9 carry power", TOP_SUPPLY_LAYERS <= design["special_layers"],
                  " ".join(sorted(design["special_layers"], key=layer_number)))
@@ -473,6 +482,7 @@ def check_top(report, design, macros, settings, shard_count):
     for chain in range(4 * shard_count):
         shard = by_index.get(chain // 4, "missing")
         chains.append((f"scan_in[{chain}]", ("block", shard, f"scan_in[{chain % 4}]"), "clk"))
+        chains.append(((shard, f"scan_out[{chain % 4}]"), f"scan_out[{chain}]", "clk"))
     chains.append((f"scan_in[{4 * shard_count}]", f"scan_out[{4 * shard_count}]", "pclk"))
     check_chains(report, netlist, flops, chains)
 

@@ -9,6 +9,9 @@ import sys
 
 MAX_SLVT_PCT = 35.0
 MAX_SHARD_UTILIZATION_PCT = 52.0
+# The 2 points below the target are the room kept for the kit update. Its
+# allowed cells for the banned ones add 1.1 points to the release shard.
+MIN_SHARD_UTILIZATION_PCT = 50.0
 MAX_CHANNEL_UM = 12.0
 MAX_IR_DROP_PCT = 3.0
 SHARD_MASTER = "udr_shard"
@@ -182,8 +185,9 @@ def check_utilization(report, shard, sizes):
     core = microns(shard, core_box(shard))
     area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * occupied / area
-    report.check(f"shard utilization at most {MAX_SHARD_UTILIZATION_PCT:.0f}%",
-                 utilization <= MAX_SHARD_UTILIZATION_PCT, f"{utilization:.1f}% of {area:.0f} um2")
+    report.check(f"shard utilization {MIN_SHARD_UTILIZATION_PCT:.0f} to {MAX_SHARD_UTILIZATION_PCT:.0f}%",
+                 MIN_SHARD_UTILIZATION_PCT <= utilization <= MAX_SHARD_UTILIZATION_PCT,
+                 f"{utilization:.1f}% of {area:.0f} um2")
 
 
 # CHANNELS

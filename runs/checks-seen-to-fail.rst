@@ -1,0 +1,208 @@
+Project checks seen to fail
+===========================
+
+Each of the project's own checks was run on the release-01 build (a clean
+clone of commit 9dcc422) and on a copy of one of its inputs with one fault
+put in. The commands are those of scripts/checks.mk, the Makefile and
+flow/layout.mk, pointed at the copy through make variables (``make TARGET
+VAR=path``) or, where the recipe has prerequisites that would rebuild, run
+as the recipe's own lines. Below, R is the build folder of release-01 and B
+is build/h-checks/bad, where the copies were made. Every check passed on the
+release build and failed with a non-zero exit on its copy, after the fixes
+listed at the end. The banned-cell count is the exception, because the
+Makefile runs it without a limit (see Banned cells).
+
+==========================  ======================================  ======  ======
+check                       fault put in                            good    bad
+==========================  ======================================  ======  ======
+scan shift, shard           one scan input tied low                 pass    fail
+floorplan, top              send pin moved off the centre           pass    fail
+floorplan, top              shard 5 raised 2.16 um                  pass    fail
+floorplan, top              shard 1 placed R0 instead of MY         pass    fail
+floorplan, top              top chain cut after shard 3             pass    fail
+floorplan, top              chain 12's scan_out moved 200 um        pass    fail
+SLVT share                  every RVT shard cell made SLVT          pass    fail
+shard utilization           outline 6.48 um lower (too high)        pass    fail
+shard utilization           outline 2.16 um higher (too low)        pass    fail
+channels                    shard 0 moved 1 um west                 pass    fail
+IR drop sum                 top VDD drop 0.95 to 2.85%              pass    fail
+banned cells, at most 0     one INVxp33 inserted                    pass    fail
+outline and pin record      snd_in_valid one M4 track north         pass    fail
+flat timing                 core clock 1,176 to 1,150 ps            pass    fail
+four-state run              snd_req_ready X after reset             pass    fail
+==========================  ======================================  ======  ======
+
+Scan shift
+----------
+
+The scan input of ``age_limit[0]`` (chain 1 of the shard) was tied low in a
+copy of the final netlist::
+
+   sed '42647s/\.SI(net3239));/.SI(1'"'"'b0));/' R/udr_shard/final/udr_shard.v > B/udr_shard.chain_cut.v
+   make scan-shift-shard SHARD_CHECK_NETLIST=B/udr_shard.chain_cut.v \
+       SHARD_STITCH_LOG=R/udr_shard/place/logs/4_scan_stitch.log CHECKS=build/h-checks/bad
+
+.. code-block:: text
+
+   good  SCAN SHIFT PASS: 4 chains
+   bad   chain 1: 691 flops, 65 bits checked, 28 wrong
+         1 of 4 chains failed
+
+Floorplan
+---------
+
+Each fault was put into a copy of the placed top, and the two lines of the
+``check-floorplan`` recipe were run on the placed shard and the copy. The
+check reads the flow's floorplan settings, so it was run from a folder whose
+flow/ is that of commit 9dcc422, the settings that built release-01.
+
+.. code-block:: text
+
+   sed '44724s/( 469116 183558 )/( 269116 183558 )/'   udr_shim.def > udr_shim.place.pin_moved.def
+   sed '26415s/( 600480 12960 )/( 600480 15120 )/'     udr_shim.def > udr_shim.place.shard_off.def
+   sed '26411s/) FN ;/) N ;/'                          udr_shim.def > udr_shim.place.orient.def
+   sed '225726s/ ( u_ack_skid[^)]* SI )//'             udr_shim.def > udr_shim.place.top_chain_cut.def
+   sed '44440s/( 443676 42 )/( 643676 42 )/'           udr_shim.def > udr_shim.place.scan_pin_moved.def
+
+   python3 scripts/check_floorplan.py --level shard --lef-dir $PLATFORM_DIR/lef R/udr_shard/place/udr_shard.def
+   python3 scripts/check_floorplan.py --level top --lef-dir $PLATFORM_DIR/lef \
+       --shard-lef R/udr_shard/views/udr_shard.lef --shards 8 B/udr_shim.place.pin_moved.def
+
+.. code-block:: text
+
+   good         floorplan check passed   (both levels)
+   pin moved    FAIL  pins by edge: ...: 1, first ['snd_req_valid(269.1,183.6)']
+   shard off    FAIL  shards in one row
+                FAIL  no cell within 1.08 um of a shard: 3, first ['load_slew114021', ...]
+   orientation  FAIL  west shards MY and east shards R0: FN N FN FN N N N N
+   chain cut    FAIL  chain g_shard[3].u_shard/scan_out[0] ends at scan_out[12]: 0 flops, ends at None
+                FAIL  every scan flop on exactly one chain: 225 off chains, 0 on two
+   scan pin     FAIL  pins by edge: ...: 1, first ['scan_out[12](643.7,0.0)']
+
+Targets and the outline record
+------------------------------
+
+All ran as ``make TARGET`` with SHARD_CHECK_DEF, TOP_CHECK_DEF,
+SHARD_SIGNOFF and TOP_SIGNOFF set to the release build, and one of them
+replaced by the copy. The shard's COMPONENTS are lines 956 to 50913 of its
+final DEF.
+
+.. code-block:: text
+
+   sed -E '956,50913s/^( +- \S+ \w+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' udr_shard.def > udr_shard.slvt.def
+   awk '$1 == "ROW" && $5 >= 149040 {next} {sub(/\( 98064 155520 \)/, "( 98064 149040 )"); print}' \
+       udr_shard.def > udr_shard.util_high.def
+   awk '{sub(/\( 98064 155520 \)/, "( 98064 157680 )"); print}
+        /^ROW ROW_575_4 / {for (k = 0; k < 8; k++) printf "ROW ROW_EXTRA_%d asap7sc7p5t 0 %d %s DO 1816 BY 1 STEP 54 0 ;\n",
+            k, 155520 + 270 * k, (k % 2 ? "FS" : "N")}' udr_shard.def > udr_shard.util_low.def
+   sed '615925s/( 14688 12960 )/( 13688 12960 )/' udr_shim.def > udr_shim.channel.def
+   sed 's/"0.95329 % (at most 2.5)/"2.85329 % (at most 2.5)/' R/signoff/udr_shim/report.json > B/ir_top/report.json
+   sed '53090s/( 42 38556 )/( 42 38604 )/' udr_shard.def > udr_shard.pin_track.def
+
+.. code-block:: text
+
+   target-slvt           good  PASS  SLVT share, all levels (8 shards), at most 35%: 1.9% (2749 of 143533 cells)
+                         bad   FAIL  SLVT share, shard, at most 35%: 95.0% (13782 of 14512 cells)
+   target-utilization    good  PASS  shard utilization 50 to 52%: 50.2% of 15251 um2
+                         high  FAIL  shard utilization 50 to 52%: 52.4% of 14615 um2
+                         low   FAIL  shard utilization 50 to 52%: 49.5% of 15463 um2
+   target-channels       good  PASS  plain channels between shards at most 12 um: 11.66 11.66 11.66 11.66 11.66 11.66 um
+                         bad   FAIL  plain channels between shards at most 12 um: 12.66 11.66 11.66 11.66 11.66 11.66 um
+   target-ir             good  PASS  static IR drop on VDD, shard and top together, at most 3%: 1.18% (shard 0.23%, top 0.95%)
+                         bad   FAIL  static IR drop on VDD, shard and top together, at most 3%: 3.08% (shard 0.23%, top 2.85%)
+   frozen-outline-check  good  PASS  shard pins as frozen: 297 pins, 0 changed
+                         bad   FAIL  shard pins as frozen: 297 pins, 1 changed, first ['snd_in_valid']
+
+Before the lower bound was added, the low outline passed (``PASS  shard
+utilization at most 52%: 49.5% of 15463 um2``).
+
+Banned cells
+------------
+
+The ``banned-cells`` target runs the count without ``--max``, so it reports
+banned cells and never fails on them. On the release synthesis netlists it gives 5,219 banned of
+9,774 instances in the shard and 6,979 of 18,596 in the top, with exit 0. The
+limit that the ECO must meet is none at any level, so the count was run with
+``--max 0`` on a copy of the final shard netlist in which every banned master
+was renamed to its allowed twin, and on the same copy with one instance
+inserted before ``endmodule``::
+
+   INVxp33_ASAP7_75t_R eco_probe (.A(clk), .Y());
+
+.. code-block:: text
+
+   good  B/udr_shard.clean.v: 0 banned of 14512 instances
+   bad   B/udr_shard.clean_plus_inv.v: 1 banned of 14513 instances
+         banned_cells.py: 1 banned instances, at most 0 allowed
+
+An inserted ``AO333x1`` failed the same way with the working tree's
+banned_cells.py, which now counts AO333 and OA333 as well. The version of
+9dcc422 counted only AOI333 and OAI333.
+
+Flat timing
+-----------
+
+The flat timing script reads constraints/ from the folder that it runs in, so
+``make flat-timing`` ran in a folder that links the checkout's files and
+holds a copy of constraints/ with the tightened SDC::
+
+   sed -i '4s/-period 1176 /-period 1150 /' constraints/udr_shim.func.sdc
+
+.. code-block:: text
+
+   good  flat timing: func SS setup 17.9 ps, hold 22.5 ps
+         PASS  flat setup slack, func SS: 0.018 ns (top alone 0.019 ns)
+   bad   flat timing: func SS setup -8.1 ps, hold 22.5 ps
+         FAIL  flat setup slack, func SS: -0.008 ns (top alone 0.019 ns)
+
+Four-state run
+--------------
+
+In a copy of the latency run's VCD, the rise of ``snd_req_ready`` at
+347,508 was made an X::
+
+   sed '20647s/^1p$/xp/' R/xcheck/latency.vcd > B/latency.ready_x.vcd
+   python3 scripts/xcheck_vcd.py B/latency.ready_x.vcd udr_tb.dut
+
+.. code-block:: text
+
+   good  xcheck: 6 control outputs known after reset, until 2266152
+   bad   xcheck_vcd.py: snd_req_ready is x at 348096, after rst_n ended at 37932
+
+Fixes
+-----
+
+The top floorplan check failed on the good top with two faults of its own,
+both against the scan plan of the specification:
+
+.. code-block:: text
+
+   FAIL  pins by edge: ...: 64, first ['scan_in[0](114.1,0.0)', 'scan_in[10](333.6,0.0)', ...]
+   FAIL  every scan flop on exactly one chain: 7201 off chains, 0 on two
+
+The shard chains' scan pins stand on the south edge beside each shard, but
+the check wanted every ``scan_`` pin on the west edge. It now holds pins of
+chains below 4N to the south edge within 12 um of their shard's pin edge,
+and ``scan_en`` and the ``pclk`` chain to the west. The top's ``clk`` flops
+follow the shard chain, from the shard's ``scan_out`` pin to the chain's
+port, but the check traced each chain only up to the shard. It now traces
+that second part as well.
+
+The shard utilization check held only the upper side. It now also fails
+below 50%, as the specification derives in its Floorplan section.
+
+The SRAM row check of the shard now allows the ``sram_corridor`` setting
+above the row. That setting is new in the working tree's floorplan and is
+zero in release-01.
+
+Not checked
+-----------
+
+* The scan shift of the top was not run on a broken chain. Its testbench is
+  the one of the shard.
+* Flat timing does not fail on missing parasitics. The release build has 51
+  unannotated drivers (16 APB input ports and 35 unloaded carry outputs),
+  and a shard SPEF that did not annotate would give optimistic slack.
+* The shard floorplan check reads the working tree's settings, whose pin
+  channel is now 15.5 um. On the release shard, which was built with 12 um,
+  it gives ``FAIL  pin channels 15.5 um: 11.79 11.79``.
