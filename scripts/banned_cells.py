@@ -6,7 +6,7 @@ from collections import Counter
 
 # An ASAP7 cell name is a function, a drive (x1, x2p67, xp33) and a Vt suffix.
 CELL_NAME = re.compile(r"^(?P<function>.+?)x(?P<drive>p\d+|\d+(?:p\d+)?)(?P<tag>[A-Za-z]*)_(?P<suffix>ASAP7_\w+)$")
-BANNED_FAMILIES = ("AOI333", "OAI333")
+BANNED_FAMILIES = ("AOI333", "OAI333", "AO333", "OA333")
 
 
 def read_lef_sizes(paths):
@@ -39,10 +39,11 @@ def classify(cells):
     for name in cells:
         match = CELL_NAME.match(name)
         if match:
-            key = (match["function"], match["tag"], match["suffix"])
+            # A letter after the drive (BUFx12f, ICGx4DC) keeps the cell in its function's family.
+            key = (match["function"], match["suffix"])
             families.setdefault(key, []).append((drive_value(match["drive"]), name))
     banned = {}
-    for (function, tag, suffix), members in families.items():
+    for (function, suffix), members in families.items():
         if function in BANNED_FAMILIES:
             for _, name in members:
                 banned[name] = None
