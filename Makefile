@@ -55,6 +55,9 @@ include tools/tools.mk
 -include flow/backend_top.mk
 -include scripts/checks.mk
 -include model/model.mk
+-include flow/kit_update.mk
+-include flow/eco.mk
+-include flow/handoff.mk
 
 SHARD_PLACED_DEF ?= $(BUILD)/udr_shard/place/udr_shard.def
 SHARD_PLACED_NETLIST ?= $(BUILD)/udr_shard/place/udr_shard.v

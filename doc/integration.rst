@@ -1,7 +1,27 @@
 Kolinsky-UDR reliability shim: integration notes
 ================================================
 
-The NIC carries one ``udr_shim`` per 400G port, two in all, and the two instances share nothing. Each is a hardened 5:1 block of about 920 x 184 um at eight shards, placed between the transport engine to the north and the receive pipeline to the south. It contains eight hardened ``udr_shard`` partitions and the top's own logic. These notes list what the chip has to supply and what it gets. The port behaviour is given in the interface specification, and the sizes and their derivation in the specification.
+The NIC carries one ``udr_shim`` per 400G port, two in all, and the two instances share nothing. Each is a hardened block of 918.0 x 183.6 um, fixed at RTL freeze, placed unrotated between the transport engine to the north and the receive pipeline to the south. It contains eight hardened ``udr_shard`` partitions of 98.064 x 155.52 um in one row and the top's own logic in a centre column and a west column. The port behaviour is given in the interface specification, and the floorplan and its derivation in the specification.
+
+The block comes in two builds with the same outline and pins. The frozen build is closed on the stock kit, and the ECO build takes the kit's late library update. The chip takes every view of one build together and never mixes files of the two.
+
+Pins
+----
+
+=================================================== ======= =================================== ======
+pins                                                edge    position                            layer
+=================================================== ======= =================================== ======
+``snd_req_*``, ``snd_rsp_*``                        north   over the centre column              M5
+``clk``, ``rst_n``                                  north   over the centre column              M5
+``ack_*``, ``rtx_*``                                south   over the centre column              M5
+``scan_in[4i+k]``, ``scan_out[4i+k]``, k = 0 to 3   south   beside shard i's pin edge           M5
+``apb_*``, ``pclk``, ``presetn``                    west    west column                         M4
+``scan_en``, ``scan_in[32]``, ``scan_out[32]``      west    west column                         M4
+=================================================== ======= =================================== ======
+
+On the north edge the pins lie between x = 445 and 475 um, and on the south edge the interface pins lie between x = 459 and 480 um. Shard i's chain pins stand in the channel on the side of its pins (east of a west shard, west of an east shard), or at the end of the centre column for the two shards beside it. The west pins lie between y = 3 and 93 um. The east edge has no pins.
+
+The block routes signals up to M7, and M8 and M9 carry its power grid, so its abstract blocks every layer over the whole outline and the chip routes no signal over it.
 
 Clocks and resets
 -----------------
@@ -11,19 +31,19 @@ input          requirement
 ============== ============================================================================
 ``clk``        850 MHz (1.176 ns), from the north edge at the centre column
 ``pclk``       100 MHz, asynchronous to ``clk``, from the west edge
-``rst_n``      active low, asynchronous assertion, synchronized inside
-``presetn``    active low, asynchronous assertion, synchronized inside
+``rst_n``      active low, asynchronous assertion, at least 32 ``clk`` cycles
+``presetn``    active low, asynchronous assertion, at least 4 ``pclk`` cycles
 scan shift     both clocks at 100 MHz with ``scan_en`` high
 ============== ============================================================================
 
-Both clocks must run while either reset is asserted. The minimum reset lengths, and what the ports show during and after each reset, are given in the interface specification, section Resets. The block needs no reset sequencing between its two domains, since either reset may come alone, and ``rst_n`` and ``presetn`` may come from different reset controllers. After ``rst_n`` rises the block clears its tables and holds ``snd_req_ready`` and ``ack_ready`` low for up to 300 cycles.
+Both clocks must run while either reset is asserted. Each reset enters a two-flop synchronizer of its own domain, and the ready outputs fall from flops, so no port carries a path from a reset port. Either reset may come alone, and ``rst_n`` and ``presetn`` may come from different reset controllers with no sequencing between them. After ``rst_n`` rises the block clears its tables and holds ``snd_req_ready`` and ``ack_ready`` low for at most 300 cycles. What the ports show during and after each reset is given in the interface specification, section Resets.
 
-The resets are treated as asynchronous at the ports. The ready outputs come from flops in their own domain and carry no path from the reset ports.
+The clock tree of each level is built inside the block. The clock latency from ``clk`` and ``pclk`` to the block's registers is given at each corner by the block's timing models (their clock tree path arcs).
 
 Port timing
 -----------
 
-The budgets are external delays relative to the block's clock pin. With 35 ps of setup uncertainty a north port leaves 671 ps inside the block and a south port 551 ps.
+The budgets are external delays against the mean clock arrival at the block's port registers, not against the clock pin. The chip's side of each path therefore counts from the clock edge at those registers, which the block's timing model places after the clock pin by its insertion delay. With 35 ps of setup uncertainty a north port leaves 671 ps inside the block and a south port 551 ps.
 
 ============================ ======= ============= ============= ===================== ===========
 interface                    edge    input delay   output delay  driver assumed        load
@@ -34,69 +54,93 @@ retransmit                   south   590 ps        590 ps        ``BUFx4``      
 APB                          west    4.0 ns        4.0 ns        ``BUFx2``             4 fF
 ============================ ======= ============= ============= ===================== ===========
 
-The south budgets are larger because that neighbour sits across a channel. Hold is checked at the SS and FF corners with 8 ps of uncertainty, against a minimum external delay of 0. Every data input is captured by a flop and every data output leaves a flop, so the block adds no combinational path between its neighbours. The clock latency to the port flops is known only after the clock tree is built, and it will be given with the Liberty model.
+The south budgets are larger because that neighbour sits across a channel. Hold is checked at SS and FF with 8 ps of uncertainty against a minimum external delay of 0. Every data input is captured by a flop and every data output leaves a flop, so the block adds no combinational path between its neighbours.
 
-Pins
-----
+Constraints at the chip level
+-----------------------------
 
-=================================================== ======= ================================= ======
-pins                                                edge    position                          layer
-=================================================== ======= ================================= ======
-``snd_req_*``, ``snd_rsp_*``                        north   over the centre column            M5
-``clk``, ``rst_n``                                  north   over the centre column            M5
-``ack_*``, ``rtx_*``                                south   over the centre column            M5
-``scan_in[4i+k]``, ``scan_out[4i+k]``, k = 0 to 3   south   beside shard i's pin edge         M5
-``apb_*``, ``pclk``, ``presetn``                    west    west column                       M4
-``scan_en``, ``scan_in[4N]``, ``scan_out[4N]``      west    west column                       M4
-=================================================== ======= ================================= ======
+We time the block at the chip with its abstract and its timing model of each corner (SS for setup, SS and FF for hold). The models are written in functional mode, one corner a session, from the block's functional constraints without their driving cells.
 
-Shard i's chain pins stand in the channel on the side of its pins (east of a
-west shard, west of an east shard), or at the end of the centre column for
-the two shards beside it.
+* ``clk`` has a period of 1.176 ns and ``pclk`` 10 ns in functional mode, and both have 10 ns in shift mode. The two clocks are asynchronous, and the block constrains its own crossings between them.
+* ``scan_en`` is held by case analysis, at 0 in functional mode and at 1 in shift mode, so no path from it is timed inside the block. The chip must switch it only while the clocks are stopped, or time it itself against the block's netlists and parasitics.
+* ``rst_n`` and ``presetn`` are asynchronous. The block bounds the wire from each reset port to its synchronizer by one core period and checks no hold on it. The chip only has to meet the minimum lengths above.
+* In functional mode the block takes a false path to every ``scan_out`` port. The timing model cannot carry an exception to a port, so its arcs to ``scan_out`` are timed as functional paths, and the chip repeats the false path.
+* The interface paths to the neighbours must fit in the budgets above, with the drivers and loads that the table assumes.
 
-The east edge has no pins. The block routes signals up to M7, and M8 and M9 carry power only, so the chip cannot route signals over the block.
+For a flat check the chip reads both netlists, links ``udr_shim``, reads the top's SPEF and each shard's SPEF onto its instance (``read_spef -path``), and applies the block's SDC of the mode. These SDCs source the sign-off command's helper (``sdc.tcl`` of its installation), whose ``at_mean_arrival`` gives each port budget its reference register once the tree is built. Outside that installation the chip has to supply the helper with the SDCs.
 
 Supply and IR drop
 ------------------
 
 * One supply pair, VDD and VSS, at 0.63 V at the slow corner.
-* The block's grid ends in M8 and M9 straps over the whole block. The chip's grid must contact the M9 straps at feed points no more than 50 um apart for each rail.
-* The block's static IR-drop limit is 3% per rail (18.9 mV), measured from those feed points. 2.5% is spent in the top and 0.5% inside each shard. The chip's own drop down to the feed points comes on top of that and is the chip's budget.
+* The block's grid ends in M9 straps 1.6 um wide across its full height. VSS straps are centred at x = 5 + 50k um (k = 0 to 18) and VDD straps at x = 30 + 50k um (k = 0 to 17). They are the supply pins of the abstract, together with the M8 straps.
+* The chip's grid must feed every M9 strap of each rail at points no more than 50 um apart. Sign-off fed each strap at y = 16.8, 66.8, 116.8 and 166.8 um.
+* The block's static IR-drop limit is 3% per rail (18.9 mV) from those feed points, shared as 2.5% in the top and 0.5% inside each shard. The chip's own drop down to the feed points is the chip's budget.
 * Each of the 32 SRAMs is assumed to draw 3 mW. The densest load is the SRAM row of each shard, about 1.9 W/mm2 along the north half of the block.
+
+In release-01 the drop was 1.18% on VDD (shard 0.23%, top 0.95%) and 1.32% on VSS (shard 0.22%, top 1.09%). Sign-off's power figure for the block at TT on the testbench's workload was 202.6 mW, with each shard counted by its own run (release-01).
 
 Scan
 ----
 
-* ``4 * NUM_SHARDS + 1`` chains, 33 at eight shards, on ``scan_in`` and ``scan_out``. The pins of chain ``4i + k`` stand on the south edge beside shard i; those of the last chain on the west edge.
-* Chains 0 to 31 are on ``clk``. Chain ``4i + k`` runs through chain k of shard i, entered from its own ``scan_in`` pin, and then through a slice of the top's ``clk`` flops to its ``scan_out`` pin: 916 to 918 flops each at eight shards (top-route-21). Chain 32 holds the 217 ``pclk`` flops.
-* Clocks are never mixed in a chain, so no lock-up latch is needed inside the block.
-* Shift at 100 MHz on both clocks with ``scan_en`` high. One load takes 918 cycles, about 9.2 us.
+* ``4 * NUM_SHARDS + 1`` chains, 33 at eight shards. The pins of chain ``4i + k`` stand on the south edge beside shard i, and those of chain 32 on the west edge.
+* Chains 0 to 31 are on ``clk``. Chain ``4i + k`` runs through chain k of shard i, entered from its own ``scan_in`` pin, and then through a slice of the top's ``clk`` flops to its ``scan_out`` pin. Chain 32 holds the ``pclk`` flops.
+* No chain mixes clocks, so no lock-up latch is needed inside the block.
+* Shift runs at 100 MHz on both clocks with ``scan_en`` high.
 * Clock gates are integrated clock gates with their test enable on ``scan_en``.
 
-Hand-off views
---------------
+The ``clk`` chains hold 916 to 918 flops and chain 32 holds 217 (top-route-21), so one load takes 918 shift cycles, about 9.2 us.
 
-Each view is built by ``make`` for the frozen build and for the ECO build, at the top and for the shard:
+Hand-off
+--------
 
-============ ===================================================================
-view         content
-============ ===================================================================
-GDS          merged layout with the SRAM and standard-cell views
-LEF          abstract with pins, obstructions on M1 to M7 and the M8 and M9 grid
-Liberty      timing model at the SS and FF corners, both modes
-netlist      Verilog gate-level netlist with the scan chains
-SPEF         extracted parasitics at each corner
-SDC          constraints for the functional and shift modes
-============ ===================================================================
+``make handoff-frozen`` and ``make handoff-eco`` gather the hand-off of each build in ``build/handoff/frozen`` and ``build/handoff/eco``, and ``make handoff`` does both. Nothing of it is committed. The targets build no layout and run no sign-off. A missing source fails them, and so does a layout that differs from the one its sign-off run judged, because the reports would then describe another layout. Setting ``HANDOFF_ALLOW_STALE=1`` ships such a layout and lists every difference at the end of the MANIFEST.
 
-The ECO build applies the kit update. It uses no fractional-drive cell that has an x1 or larger form and no 333 AOI/OAI cell, and it is timed with 12% more wire capacitance on M1 to M7. Its outline and shard pins are those of the frozen build, so the chip floorplan does not change between the two.
+============================================ ============================================================================
+file                                         content
+============================================ ============================================================================
+``gds/udr_shard.gds``                        routed shard, with the SRAMs as empty cells named ``fakeram_256x128``
+``gds/udr_shim.gds``                         routed block with the eight shards merged in
+``netlist/udr_shard.v``, ``udr_shim.v``      gate-level netlists with the scan chains, without fillers and taps
+``shard/udr_shard.lef``                      shard abstract that the top was built with
+``shard/udr_shard_{ss,tt,ff}.lib``           shard timing models, one corner a session
+``block/udr_shim.lef``                       block abstract, from the routed top database
+``block/udr_shim_{ss,tt,ff}.lib``            block timing models in functional mode, each with the shard's model of its corner
+``spef/udr_shard_{SS,TT,FF}.spef``           sign-off's extraction of the shard
+``spef/udr_shim_{SS,TT,FF}.spef``            sign-off's extraction of the top, shards excluded
+``sdc/udr_{shard,shim}.{func,shift}.sdc``    constraints of both levels in both modes
+``reports/LEVEL/report.json``                sign-off verdict, figures and the checksums of the files it judged
+``reports/LEVEL/timing/MODE/CORNER/``        sign-off's timing reports (setup, hold, slew, capacitance, fanout, skew, period, pulse width)
+``reports/LEVEL/ir/``                        sign-off's voltage and current maps and logs for VDD and VSS
+``reports/flat_timing/``                     flat timing across the hierarchy at SS and FF in both modes
+``MANIFEST``                                 every file with its source
+============================================ ============================================================================
 
-Open items
-----------
+The three corners' SPEF files are the same, because the kit has one set of extraction rules. The hand-off checks that each sign-off run extracted with the rules of its build's kit.
 
-* The layout is not yet signed off at either level, for the frozen build or for the ECO build. The README and the sign-off records in runs/ give the current state.
-* The outline (920 x 184 um at eight shards) and the pin positions are first estimates from the plan. They will be corrected from the first synthesis and fixed at RTL freeze.
-* The IR-drop and power figures rest on the assumed 3 mW per SRAM and on the SRAM abstract, and are estimates.
-* The SRAM timing model is available at the typical corner only, so timing through the SRAMs at SS and FF is an estimate.
-* ``NUM_SHARDS`` is 8. A build at six shards would give a block of about 794 x 159 um, and at seven shards there is no floorplan.
-* The clock latency to the port flops and the final Liberty model follow the clock tree.
+Frozen and ECO builds
+---------------------
+
+The ECO build applies the kit update, which a script makes at build time from the installed kit. It differs from the frozen build as follows.
+
+* It uses no fractional-drive (xp) cell that also exists at x1 or above, and no cell of the 333 AOI/OAI family. The specification, section Technology change, lists the banned cells.
+* Wire capacitance on M1 to M7 is 12% higher, in the flow's layer RC and in the extraction rules. Its SPEF and timing models come from the updated rules.
+* The frozen databases of both levels are closed by ECO under the same limits. The netlists, GDS, SPEF, timing models and reports therefore all differ from the frozen build's.
+* The outlines, the block's ports and the shard pins are those of the frozen build, so the chip floorplan and the pins of the block's abstract do not change between the two.
+
+What is not signed off
+----------------------
+
+The frozen build passed sign-off at both levels in release-01, with flat timing across the hierarchy met by 18 ps of setup at SS and 9 ps of hold at FF.
+
+**[Placeholder, to be filled in: the ECO build's sign-off verdict at both levels, with the run that gave it.]**
+
+The following are not covered by sign-off in either build.
+
+* Sign-off's DRC ran on a sample of 10 um windows, 36 of the shard's 160 and 350 of the top's 1,748 in release-01.
+* The SRAMs have no layout and are taken as their LEF pins. Their timing model exists at the typical corner only, and the constraints derate it by 10% early and late at every corner.
+* Power and IR drop rest on the assumed 3 mW per SRAM, so they are estimates.
+* The kit's technology LEF has no antenna rules, so no antenna check was run.
+* The block's own abstract and timing models are written by the hand-off and are not judged by sign-off, which times the top from the shards' models and its own layout.
+* The interface paths to the neighbours are checked only against the budgets above. The chip closes them with its own clock tree.
+
