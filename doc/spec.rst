@@ -256,10 +256,13 @@ Shard
 * SRAM area: four macros of 16.72 x 84.0 um, 4 x 1,404.5 = 5,618 um2.
 * Cell area: 22,000 cells, of which about 3,500 are scan flops of 0.365 um2 (``SDFHx1``) and the rest average about 0.12 um2. With taps that is about 3,450 um2.
 * At 52% utilization (cells, taps and macros over core area) the shard needs (5,618 + 3,450) / 0.52 = 17,440 um2.
-* Width: the SRAMs stand in one row along the shard's north edge as two facing pairs, MY and R0, around pin channels of 12 um. The ``fakeram_256x128`` pins are on M4 along its west edge, so the MY macro of a pair faces its R0 partner across the channel. The row is 4 x 16.72 + 2 x 12 = 90.9 um, and with 3.5 um of halo at each side the shard is 98 um wide.
+* The final shard is held between 50% and 52%. The 2 points below the target are the room kept for the kit update, whose allowed cells are larger than the banned ones that they replace. On the final shard of release-01 (shard-route-07), replacing each of the 3,821 banned instances by the smallest allowed drive of the same function and Vt, with areas from the kit's cell LEFs, adds 164.5 um2. That is 1.1 points of the 15,251 um2 core and takes the shard from 50.2% to 51.3%. The shard has no cell of the 333 family, which would take two cells (an AND3 or OR3 into the 331 cell of the same kind). The other 0.9 points are margin for the ECO's repair buffers. A lower utilization means an outline larger than the update needs.
+* Width: the SRAMs stand in one row near the shard's north edge as two facing pairs, MY and R0, each around a pin channel. The ``fakeram_256x128`` pins are on M4 along its west edge, so the MY macro of a pair faces its R0 partner across the channel. The row is 4 x 16.72 + 2 x 12 = 90.9 um, and with 3.5 um of halo at each side the shard is 98 um wide.
 * Height: 17,440 / 98 = 178 um, of which 84 um is the SRAM row and about 92 um below it holds the logic.
 
-The read data pins (``rd_out``) sit at the south end of each macro's pin edge, near the mouth of the channel, and the address, enable and clock pins at its north end. The compare and write-data logic sits at the mouths of the pin channels, and the queues and control on the pin side along the shard's inner edge. The SRAMs block M1 to M4 only, so the shard's M5 crosses them. The shard's pins are on M4 along the inner edge, beside the logic.
+The outline was frozen at 98.064 x 155.52 um, since the synthesized shard is smaller than the estimate. Its logic takes about a quarter of the band below the SRAMs. The two pairs stand flush with the shard's east and west edges and with each other, so each pin channel is 15.25 um wide, and the row stands 2.4 um below the north edge. Each channel's mouth carries about 540 nets of its two SRAMs, and with 12 um channels and 3.5 um at the sides the mouths overflowed in global routing (shard-route-04 and -07). The strip above the row carries the address, enable and clock nets that join the two pairs on M2 and M4, which the SRAMs block. The layout runs in runs/ give the overflow of each run.
+
+The read data pins (``rd_out``) sit at the south end of each macro's pin edge, near the mouth of the channel, and the address, enable and clock pins at its north end. The compare and write-data logic sits at the mouths of the pin channels, and the queues and control on the pin side along the shard's inner edge. Each cell keeps one free site at either side, which spreads the logic over the band and leaves the mouths horizontal tracks. The SRAMs block M1 to M4 only, so the shard's M5 crosses them. The shard's pins are on M4 along the inner edge, beside the logic.
 
 At six shards the same row fits a shard of about 114 x 153 um with the same area. The deeper queues of six shards add about 800 flops per shard (2% of its area), which the first synthesis will show.
 
@@ -335,10 +338,12 @@ Technology change
 After the freeze the kit update is applied by script at build time, to the Liberty and LEF lists, to the flow's layer RC and to the extraction rules. It has three parts:
 
 * Every fractional-drive (xp) cell that also exists at x1 or above is banned. In the ASAP7 library these are 21 cells (AOI211xp5, AOI21xp33, AOI21xp5, AOI221xp5, AOI22xp33, AOI22xp5, INVxp33, INVxp67, NAND2xp33, NAND2xp5, NAND2xp67, NAND3xp33, NOR2xp33, NOR2xp67, NOR3xp33, OAI21xp33, OAI21xp5, OAI22xp33, OAI22xp5, XNOR2xp5, XOR2xp5).
-* The 333 AOI/OAI family (AOI333xp33 and OAI333xp33) is banned. We also keep AO333 and OA333 out of the ECO, since they are rarely needed and the wording could cover them.
+* The 333 AOI/OAI family is banned, in all four of its functions: AOI333xp33, OAI333xp33, AO333x1, AO333x2, OA333x1 and OA333x2.
 * Wire capacitance on M1 to M7 rises by 12%.
 
-The bans apply to the R, L and SL libraries alike, 23 cell types in each. The frozen databases of both levels are then closed by ECO under the same limits, with the outlines and the shard pin positions unchanged. The ECO resizes or remaps banned instances to legal cells, and re-buffers the wire cycles first, because they are the most wire-bound paths. The two measured results are no banned instance at any level and unchanged outlines and shard pins.
+We read the drive rule per function and Vt flavour. A fractional drive is banned when the same function in the same flavour also comes at x1 or more, whatever letters follow that drive (BUFx12f, ICGx4DC). A name without a drive (FILLER, TAPCELL, TAPCELL_WITH_FILLER) is never banned and never counts as the larger drive, so FILLERxp5 stays legal. So do the decaps, which have no fractional drive, and the xp cells whose function has no whole drive (HB1xp67 to HB4xp67, MAJIxp5, NAND4xp25 and others). The update names only "the 333 AOI/OAI family", and we take the safe reading, which bans the non-inverting AO333 and OA333 at every drive as well as the inverting AOI333 and OAI333.
+
+The bans apply to the R, L and SL libraries alike, 27 cell types in each. The frozen databases of both levels are then closed by ECO under the same limits, with the outlines and the shard pin positions unchanged. The ECO resizes or remaps banned instances to legal cells, and re-buffers the wire cycles first, because they are the most wire-bound paths. The two measured results are no banned instance at any level and unchanged outlines and shard pins.
 
 Protocol models
 ---------------
