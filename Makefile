@@ -121,6 +121,7 @@ signoff-early: $(SHARD_PLACED_DEF) $(TOP_NETLIST)
 
 ci:
 	signoff lock
+	for config in signoff/*.toml; do signoff validate $$config; done
 	$(SIGNOFF_RUN) signoff/udr_shard.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/udr_shard
 	$(SIGNOFF_RUN) signoff/udr_shim.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/udr_shim
 	$(MAKE) place-shard

@@ -60,12 +60,21 @@ top-route-18,udr_shim,routed,38.3,0.0,9.6,0,0,4532.0,26732
 top-route-18,udr_shim,signoff (partial),49.1,0.0,10.7,0,0,4532.0,26732
 top-route-19,udr_shim,routed,16.9,0.0,9.8,0,0,4581.5,27069
 top-route-19,udr_shim,signoff (partial),20.8,0.0,10.7,0,0,4581.5,27069
-shard-route-05,udr_shard,routed,91.0,0.0,26.2,not run,0,1974.8,14502
-shard-route-05,udr_shard,signoff,98.1,0.0,24.7,not run,0,1974.8,14502
-shard-route-06,udr_shard,routed,84.0,0.0,26.1,not run,41,not run,not run
-shard-route-07,udr_shard,routed,92.9,0.0,26.2,not run,0,not run,not run
+shard-route-05,udr_shard,routed,91.0,0.0,26.2,840,0,1974.8,14502
+shard-route-05,udr_shard,signoff,98.1,0.0,24.7,840,0,1974.8,14502
+shard-route-06,udr_shard,routed,84.0,0.0,26.1,840,41,not run,not run
+shard-route-07,udr_shard,routed,92.9,0.0,26.2,840,0,not run,not run
 top-route-20,udr_shim,routed,12.4,0.0,9.7,0,0,4616.8,27437
 top-route-21,udr_shim,routed,14.5,0.0,8.8,0,0,4616.8,27437
 top-route-21,udr_shim,signoff (partial),19.0,0.0,10.4,0,0,4616.8,27437
-release-01,udr_shard,signoff,90.7,0.0,25.1,not run,0,1975.5,14512
+release-01,udr_shard,signoff,90.7,0.0,25.1,840,0,1975.5,14512
 release-01,udr_shim,signoff,19.0,0.0,10.4,0,0,4616.8,27437
+shard-route-08,udr_shard,global route,44.4,0.0,25.0,44,not run,not run,not run
+shard-route-09,udr_shard,global route,62.1,0.0,25.0,39,not run,not run,not run
+shard-route-10,udr_shard,global route,44.3,0.0,25.0,36,not run,not run,not run
+shard-route-11,udr_shard,global route,51.9,0.0,-0.2,18,not run,not run,not run
+shard-route-12,udr_shard,global route,73.6,0.0,25.0,5,not run,not run,not run
+shard-route-13,udr_shard,global route,56.3,0.0,25.0,6,not run,not run,not run
+shard-route-13,udr_shard,routed,127.4,0.0,26.2,6,0,not run,not run
+top-route-22,udr_shim,global route,30.9,0.0,8.9,0,not run,4552.2,26992
+top-route-22,udr_shim,routed,29.6,0.0,11.3,0,0,not run,not run
