@@ -140,7 +140,9 @@ proc scan_flops_by_clock {} {
 }
 
 # A flop whose D comes straight from a flop of another clock is the first
-# stage of a synchronizer; no chain may end on one.
+# stage of a synchronizer; no chain may end on one. A flop fed from an input
+# port through buffers alone counts too, since a reset's synchronizer samples
+# its port so.
 proc first_sync_stage {inst} {
     set own [clock_root [$inst findITerm CLK]]
     set net [[$inst findITerm D] getNet]
@@ -152,7 +154,7 @@ proc first_sync_stage {inst} {
             }
         }
     }
-    return 0
+    return [expr {[clock_root [$inst findITerm D]] ne ""}]
 }
 
 # The tail's QN also drives the chain's end, so it must not be a port's
