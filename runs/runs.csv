@@ -78,3 +78,17 @@ shard-route-13,udr_shard,global route,56.3,0.0,25.0,6,not run,not run,not run
 shard-route-13,udr_shard,routed,127.4,0.0,26.2,6,0,not run,not run
 top-route-22,udr_shim,global route,30.9,0.0,8.9,0,not run,4552.2,26992
 top-route-22,udr_shim,routed,29.6,0.0,11.3,0,0,not run,not run
+eco-01,udr_shard,signoff (partial),120.6,0.0,25.4,not run,0,1961.0,14480
+eco-01,udr_shim,signoff (partial),26.3,0.0,11.2,not run,0,4552.2,26992
+eco-shard-01,udr_shard,eco routed,14.6,0.0,27.2,25,0,2180.7,15338
+eco-shard-01,udr_shard,signoff (partial),29.6,0.0,26.5,25,0,2180.7,15338
+eco-top-01,udr_shim,eco routed,10.7,0.0,14.2,0,0,4746.2,27318
+eco-top-01,udr_shim,signoff (partial),16.4,0.0,13.6,0,0,4746.2,27318
+eco-shard-02,udr_shard,eco routed,39.3,0.0,26.4,25,0,2182.2,15361
+eco-shard-02,udr_shard,signoff (partial),39.5,0.0,25.5,25,0,2182.2,15361
+eco-top-02,udr_shim,eco routed,7.7,0.0,14.1,0,0,4752.1,27420
+eco-top-02,udr_shim,signoff (partial),7.6,0.0,14.1,0,0,4752.1,27420
+top-route-23,udr_shim,signoff (partial),25.7,0.0,10.6,0,not run,not run,not run
+eco-top-03,udr_shim,frozen signoff (partial),22.5,0.0,10.7,not run,0,4603.7,27245
+eco-top-03,udr_shim,eco routed,9.1,0.0,14.0,0,0,4799.9,27627
+eco-top-03,udr_shim,signoff (partial),13.6,0.0,12.2,0,0,4799.9,27627

@@ -87,3 +87,80 @@ frozen-outline:
 frozen-outline-check:
 	python3 scripts/check_targets.py outline --record $(FROZEN_OUTLINE) \
 	    --shard-def $(SHARD_CHECK_DEF) --top-def $(TOP_CHECK_DEF)
+
+# KIT UPDATE ECO
+# The same measurements on the ECO build: its netlists, DEFs and sign-off
+# folders. Every check runs, and targets-eco fails if any of them does.
+ECO_SHARD := $(BUILD)/udr_shard/eco
+ECO_TOP := $(BUILD)/udr_shim/eco
+ECO_SHARD_DEF := $(ECO_SHARD)/udr_shard.def
+ECO_TOP_DEF := $(ECO_TOP)/udr_shim.def
+ECO_SHARD_NETLIST := $(ECO_SHARD)/udr_shard.v
+ECO_TOP_NETLIST := $(ECO_TOP)/udr_shim.v
+ECO_SHARD_SIGNOFF := $(BUILD)/signoff/udr_shard-eco
+ECO_TOP_SIGNOFF := $(BUILD)/signoff/udr_shim-eco
+ECO_KIT_LEFS := $(foreach vt,R L SL,$(BUILD)/kit/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ECO_CELL_LEFS := $(ECO_KIT_LEFS) $(BUILD)/kit/asap7/lef/fakeram_256x128.lef
+
+.PHONY: targets-eco banned-cells-eco target-slvt-eco target-utilization-eco target-channels-eco \
+    target-ir-eco flat-timing-eco frozen-outline-check-eco eco-changes
+
+targets-eco:
+	status=0; \
+	for target in banned-cells-eco target-slvt-eco target-utilization-eco target-channels-eco \
+	        target-ir-eco flat-timing-eco frozen-outline-check-eco eco-changes; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+banned-cells-eco:
+	python3 scripts/banned_cells.py $(addprefix --lef ,$(ECO_KIT_LEFS)) --max 0 \
+	    $(ECO_SHARD_NETLIST) $(ECO_TOP_NETLIST)
+
+target-slvt-eco:
+	python3 scripts/check_targets.py slvt --shard-def $(ECO_SHARD_DEF) --top-def $(ECO_TOP_DEF)
+
+target-utilization-eco:
+	python3 scripts/check_targets.py utilization --shard-def $(ECO_SHARD_DEF) \
+	    $(addprefix --lef ,$(ECO_CELL_LEFS))
+
+target-channels-eco:
+	python3 scripts/check_targets.py channels --shard-def $(ECO_SHARD_DEF) --top-def $(ECO_TOP_DEF)
+
+target-ir-eco:
+	python3 scripts/check_targets.py ir --shard-report $(ECO_SHARD_SIGNOFF)/report.json \
+	    --top-report $(ECO_TOP_SIGNOFF)/report.json
+
+flat-timing-eco: SHARD_SIGNOFF := $(ECO_SHARD_SIGNOFF)
+flat-timing-eco: TOP_SIGNOFF := $(ECO_TOP_SIGNOFF)
+flat-timing-eco: PLATFORM_DIR := $(BUILD)/kit/asap7
+flat-timing-eco:
+	rm -rf $(CHECKS)/flat_timing-eco
+	mkdir -p $(CHECKS)/flat_timing-eco
+	$(call run_flat_timing,$(CHECKS)/flat_timing-eco,func,SS)
+	$(call run_flat_timing,$(CHECKS)/flat_timing-eco,func,FF)
+	$(call run_flat_timing,$(CHECKS)/flat_timing-eco,shift,SS)
+	$(call run_flat_timing,$(CHECKS)/flat_timing-eco,shift,FF)
+	python3 scripts/check_targets.py flat --results $(CHECKS)/flat_timing-eco \
+	    --shard-report $(ECO_SHARD_SIGNOFF)/report.json --top-report $(ECO_TOP_SIGNOFF)/report.json
+
+frozen-outline-check-eco:
+	python3 scripts/check_targets.py outline --record $(FROZEN_OUTLINE) \
+	    --shard-def $(ECO_SHARD_DEF) --top-def $(ECO_TOP_DEF)
+
+# CELLS CHANGED
+# Sign-off's frozen check counts them against the frozen final layout. A
+# report without that check, or with the check failed, fails.
+ECO_CHANGE_FIGURES := cells_added cells_removed cells_resized cells_moved nets_rerouted
+
+eco-changes:
+	python3 -c 'import json, sys; \
+	    checks = [json.load(open(path)).get("checks", {}).get("frozen", {}) for path in sys.argv[1:3]]; \
+	    keys = "$(ECO_CHANGE_FIGURES)".split(); \
+	    missing = [path for path, check in zip(sys.argv[1:3], checks) if check.get("status") != "pass" \
+	        or any(key not in check.get("figures", {}) for key in keys)]; \
+	    missing and sys.exit("FAIL  no passed frozen check with its figures in " + " ".join(missing)); \
+	    print("%-14s %10s %10s" % ("figure", "udr_shard", "udr_shim")); \
+	    [print("%-14s %10d %10d" % (key, checks[0]["figures"][key]["value"], checks[1]["figures"][key]["value"])) \
+	        for key in keys]' \
+	    $(ECO_SHARD_SIGNOFF)/report.json $(ECO_TOP_SIGNOFF)/report.json
