@@ -60,8 +60,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=reset_crossing",
+      "+test=random +seed=1 +rounds=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -49,7 +49,7 @@ First review
      - A toggle handshake reset on one side creates or loses an edge, depending on how many writes came before. After a core reset the core may keep defaults, and after an APB reset it may load defaults in mid-traffic.
      - medium
      - A continuous level handshake that a reset can neither create nor lose. After either reset the whole configuration is sent again.
-     - reset_core, reset_apb (after one and after two writes, and in each cycle of a transfer), apb
+     - reset_core, reset_apb (after one and after two writes), reset_crossing (each reset alone and both together at every edge of one configuration transfer), apb
    * - 8
      - SACK bits beyond ``next`` move ``oldest`` past ``next`` (oldest 100, next 104, PSN 102 with SACK 0xF gives 106). Every later send stalls and the entry never ages out.
      - medium
@@ -112,7 +112,7 @@ Second review
      - A reset of the sending domain of a crossing clears or reloads the holding register while the receiver is capturing it.
      - medium
      - Holding registers and synchronizer flops are not reset. The sender loads only when its ``req`` is low and its synchronized ``ack`` is low.
-     - reset_core, reset_apb, reset_both (a reset in each cycle of a transfer between the clocks)
+     - reset_crossing (``rst_n`` alone at every ``clk`` edge, ``presetn`` alone at every ``pclk`` edge and both together at every edge of either clock, at their minimum lengths, across one configuration transfer and one status transfer, with every APB read checked), reset_core, reset_apb, reset_both
    * - 6
      - A send delayed in the skid buffer and a younger acknowledgment for the same shard are dispatched in one cycle, and the shard applies the acknowledgment first because it treats a same-cycle pair as acknowledgment first.
      - high
@@ -140,12 +140,12 @@ Found while deriving the specification
      - With the give-up test written as ``retry == RETRY_LIMIT``, lowering RETRY_LIMIT below an entry's count lets it retransmit until its 4-bit count wraps, up to 16 more times.
      - low
      - The test is ``retry >= RETRY_LIMIT``.
-     - apb (RETRY_LIMIT 5 and 10 give exactly that many retransmits). Lowering the limit under an entry that has retried is not tested.
+     - apb (RETRY_LIMIT 5 and 10 give exactly that many retransmits, and RETRY_LIMIT lowered from 7 to 2 under entries with three and with two retransmits drops both at their next expiry without another retransmit)
    * - 3
      - A core reset of 16 cycles (18.8 ns) ends before the APB side can finish a capture that started on a status ``req`` just before the reset (up to 3 ``pclk`` edges, 30 ns). The core then reloads the holding register under that capture.
      - medium
      - ``rst_n`` must stay low for at least 32 ``clk`` cycles.
-     - reset_core, reset_both (``rst_n`` of exactly 32 cycles in mid-traffic at several points). A reset placed in each cycle of a status transfer is not tested separately.
+     - reset_crossing (``rst_n`` of exactly 32 cycles, alone and with ``presetn``, at every ``clk`` edge of one status transfer, with every counter read checked against the values counted in the last 24 ``pclk`` cycles), reset_core, reset_both (in mid-traffic at several points). In simulation a capture takes the whole word at one edge, so a shorter reset shows no torn word there. The run shows the 32-cycle reset correct, not the failure of a shorter one.
 
 Found by the protocol models
 ----------------------------

@@ -349,3 +349,10 @@ Protocol models
 ---------------
 
 Two Murphi models check the protocol before the RTL relies on it, at the smallest size at which requests collide. The first models the messages on one key (sends, acknowledgments, sweeps and retransmits against one entry), and a message that a state does not expect is an error. The second models the shard pipeline cycle by cycle, with its queues, the read-phase rule, the forwarding entry and the order bit, and only the stalls and bypasses stated here. Both check ownership (one entry per key and exactly one result per send), data (PSNs and window), order and deadlock. Their scope, what they leave out and their findings are given in the protocol models notes, and every counterexample becomes a testbench case.
+
+Testbench
+---------
+
+The testbench run reset_crossing places each reset at its minimum length in every cycle of one configuration transfer and one status transfer, from ``req`` rising to ``ack`` falling. A reset is sampled only by its own clock, so ``rst_n`` alone is placed at every ``clk`` edge, ``presetn`` alone at every ``pclk`` edge, and both together at every edge of either clock, in a window of 120 ns, which is two handshake rounds. Every trial starts from both resets at a multiple of 1,470 ns, where the two clocks return to the same phase (1,250 ``clk`` and 147 ``pclk`` cycles). Both handshakes then run the same cycles in every trial, and only the position of the reset under test changes. An APB read may return a written value, a reset value, or a counter value that the core held within the 24 ``pclk`` cycles before it. After the reset the timestamp must advance at the TICK that the interface specification names for that reset.
+
+The default item of the register write decode in the APB slave cannot be reached. The write decode runs only for a write to one of the six read-write offsets, and the read decode refuses every other offset with ``apb_pslverr``. The coverage check of sign-off excludes it for that reason.

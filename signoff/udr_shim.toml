@@ -97,6 +97,12 @@ what = "unread_input"
 names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no APB register is wider than 16 bits, so the upper half of the write data is ignored, as the interface specification states"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "udr_apb"
+text = ["default: begin"]
+reason = "the write case decodes the address only while write is high, and write needs writable, which the read decode sets for the six read-write offsets alone, so the write case never reaches its default item; the text also matches the default item of the read decode, which the apb run reaches with unmapped offsets"
+
 # RESETS
 [[crossing]]
 scheme = "synchroniser"

@@ -158,6 +158,7 @@ module udr_tb;
   int send_auto_pct = 0;
   int ack_auto_pct = 0;
   int rtx_ready_pct = 100;
+  bit ack_no_drop = 0;             // acknowledgments of the pool only merge an empty bitmap at oldest
   bit [23:0] key_pool[$];
 
   longint sends_accepted = 0;
@@ -283,6 +284,10 @@ module udr_tb;
         2: item.sack = $urandom & $urandom & $urandom;
         default: item.sack = $urandom;
       endcase
+      if (ack_no_drop) begin
+        item.psn = entry.oldest;
+        item.sack = 0;
+      end
     end
     return item;
   endfunction
@@ -1379,6 +1384,35 @@ module udr_tb;
     void'(push_send(set_keys[2], 0, 0, 0, SENT_NEW));
     wait_quiet();
 
+    // A busy way is never a victim, however old. Way 3 keeps a packet outstanding from before
+    // ways 0 to 2 go idle, one of them two age units before the other two, and a new key
+    // evicts that one, so the key of that way is inserted again.
+    for (int oldest = 0; oldest < 3; oldest++) begin
+      shard = $urandom_range(SHARDS - 1);
+      set = free_set(shard);
+      for (int w = 0; w < 5; w++)
+        set_keys[w] = key_for(shard, set);
+      for (int w = 0; w < 4; w++)
+        void'(push_send(set_keys[w], 0, 0, 0, SENT_NEW));
+      wait_quiet();
+      wait_edges(300);
+      probe_now(now, probe_edge, probe_last);
+      ack_all(set_keys[oldest]);
+      wait_edges(300);
+      for (int w = 0; w < 3; w++)
+        if (w != oldest) begin
+          probe_now(now, probe_edge, probe_last);
+          ack_all(set_keys[w]);
+        end
+      probe_now(now, probe_edge, probe_last);
+      void'(push_send(set_keys[4], 0, 0, 0, SENT_NEW));
+      wait_quiet();
+      void'(push_send(set_keys[oldest], 0, 0, 0, SENT_NEW));
+      void'(push_send(set_keys[3], 0, 0, 0, SENT));
+      wait_quiet();
+      ack_all(set_keys[3]);
+    end
+
     // wait for the timestamp to approach its wrap, then catch a first psn of FFF000
     do begin
       probe_now(now, probe_edge, probe_last);
@@ -1695,6 +1729,89 @@ module udr_tb;
       fail($sformatf("%s: retransmits %0d cycles apart, a sweep round is %0d", context_name, seen - previous, round));
   endtask
 
+  function automatic int retransmits_since(bit [23:0] key, int index);
+    int count = 0;
+    for (int k = index; k < rtx_seen_key.size(); k++)
+      count += rtx_seen_key[k] == key;
+    return count;
+  endfunction
+
+  // RETRY_LIMIT 7 lowered to 2 under one entry that has retransmitted three times and one that
+  // has retransmitted twice. Both are dropped at their next expiry without another retransmit.
+  // The second key sits half a round of sweeps from the first, so that neither set is visited
+  // while the write crosses to the core.
+  task automatic lowered_retry_limit();
+    bit [23:0] first_key;
+    bit [23:0] second_key;
+    bit [23:0] first_psn;
+    longint accepted;
+    longint seen;
+    int index;
+    int second_index;
+    int set;
+    int shard;
+    int count;
+
+    index = rtx_seen_key.size();
+    insert_key(first_key, accepted, first_psn);
+    next_retransmit(first_key, index, accepted + SHORT_ROUND + 200, seen);
+    if (seen < 0) begin
+      fail($sformatf("lowered RETRY_LIMIT: no first retransmit of key %h", first_key));
+      return;
+    end
+
+    set = (int'(set_of(first_key)) + SETS / 2) % SETS;
+    shard = 0;
+    while (shard < SHARDS && (reserved.exists(shard * SETS + set) || model.valid_ways(shard, 8'(set)) != 0))
+      shard++;
+    if (shard == SHARDS) begin
+      fail("lowered RETRY_LIMIT: no free set half a round from the first key");
+      return;
+    end
+    reserved[shard * SETS + set] = 1;
+    second_key = key_for(shard, set);
+    second_index = rtx_seen_key.size();
+    void'(push_send(second_key, 0, 0, 0, SENT_NEW));
+    wait_quiet();
+
+    for (int round = 2; round <= 3; round++) begin
+      next_retransmit(first_key, index, seen + SHORT_ROUND + 100, seen);
+      if (seen < 0) begin
+        fail($sformatf("lowered RETRY_LIMIT: no retransmit %0d of key %h", round, first_key));
+        return;
+      end
+    end
+    apb_write(ADDR_RETRY_LIMIT, 2);
+    count = retransmits_since(second_key, second_index);
+    if (count != 2)
+      fail($sformatf("lowered RETRY_LIMIT: key %h retransmitted %0d times before the write, the case needs 2",
+                     second_key, count));
+    wait_ns(400);
+    model.retry_limit = 2;
+
+    // one more visit of each set
+    wait_edges(SHORT_ROUND + 200);
+    count = retransmits_since(first_key, index);
+    if (count != 0)
+      fail($sformatf("RETRY_LIMIT lowered to 2: key %h with 3 retransmits sent %0d more", first_key, count));
+    count = retransmits_since(second_key, second_index);
+    if (count != 2)
+      fail($sformatf("RETRY_LIMIT lowered to 2: key %h retransmitted %0d times in all, expected 2", second_key, count));
+    count = model.settle_giveups();
+    if (count != 2)
+      fail($sformatf("model: %0d entries at the lowered retry limit, expected 2", count));
+    void'(push_send(first_key, 0, 0, 0, SENT_NEW));
+    void'(push_send(second_key, 0, 0, 0, SENT_NEW));
+    wait_quiet();
+    ack_all(first_key);
+    ack_all(second_key);
+    check_counters("lowered RETRY_LIMIT");
+
+    apb_write(ADDR_RETRY_LIMIT, 7);
+    wait_ns(400);
+    model.retry_limit = 7;
+  endtask
+
   task automatic config_effects();
     bit [23:0] key;
     bit [23:0] first_psn;
@@ -1802,7 +1919,8 @@ module udr_tb;
         count += rtx_seen_key[k] == key;
       if (count != limits[i])
         fail($sformatf("RETRY_LIMIT %0d: key %h retransmitted %0d times", limits[i], key, count));
-      model.invalidate(key);
+      // the probes of the tick checks are dropped here too
+      void'(model.settle_giveups());
       void'(push_send(key, 0, 0, 0, SENT_NEW));
       wait_quiet();
       ack_all(key);
@@ -1810,6 +1928,24 @@ module udr_tb;
     apb_write(ADDR_RETRY_LIMIT, 7);
     wait_ns(400);
     model.retry_limit = 7;
+    lowered_retry_limit();
+
+    // A send to an idle entry arms its deadline again. The deadline of the last acknowledgment
+    // passes while the entry is idle, and after the send no retransmit comes for 1,100 of the
+    // 1,500 ticks of TIMEOUT, which holds at least one visit of the set.
+    apb_write(ADDR_TIMEOUT, 1500);
+    wait_ns(400);
+    index = rtx_seen_key.size();
+    insert_key(key, accepted, first_psn);
+    ack_all(key);
+    wait_edges(1700 * 4);
+    accepted = edge_count;
+    void'(push_send(key, 0, 0, 0, SENT));
+    wait_quiet();
+    next_retransmit(key, index, accepted + 1100 * 4, seen);
+    if (seen >= 0)
+      fail($sformatf("TIMEOUT 1500: key %h retransmitted %0d cycles after a send to its idle entry", key, seen - accepted));
+    ack_all(key);
 
     // AGE_LIMIT 5 at 256 cycles a tick, so a round is 16 ticks and half an age unit. Two keys go
     // idle together. One is sent to 4 ticks before its idle age passes 5 and must hit, the other
@@ -2105,6 +2241,269 @@ module udr_tb;
     apb_write(ADDR_TICK, 850);
   endtask
 
+  // RESETS IN EACH CYCLE OF A CROSSING TRANSFER
+  // Every trial starts with both resets at a multiple of 1,470 ns, where both clocks repeat their
+  // phase (1,250 clk and 147 pclk cycles). The core and APB logic, the handshakes and the
+  // synchronizers then run the same cycles in every trial, so the trials differ only in where the
+  // reset under test falls. A handshake round takes about 60 ns, so a window of 120 ns holds a
+  // whole configuration transfer and a whole status transfer, each from req rising to ack falling.
+  // A reset is sampled only by its own clock, so rst_n alone is placed at every clk edge and
+  // presetn alone at every pclk edge of the window, and both together at every edge of either.
+  localparam real REPLAY_PERIOD = 1470.0;
+  localparam real WINDOW_START = 1000.0;       // after the setup reset
+  localparam real WINDOW_LENGTH = 120.0;
+  localparam real POLL_LEAD = 100.0;
+  localparam real SNAPSHOT_AGE = 240.0;        // 24 pclk cycles
+  localparam real MODEL_LEAD = 40.0;           // the model counts a drop before the core does
+  localparam int CROSS_DROPS = 90;
+  localparam int RESET_CORE = 0;
+  localparam int RESET_APB = 1;
+  localparam int RESET_BOTH = 2;
+
+  bit [11:0] rw_addrs[6] = '{ADDR_CTRL, ADDR_TICK, ADDR_TIMEOUT, ADDR_AGE_LIMIT, ADDR_SWEEP_INTERVAL, ADDR_RETRY_LIMIT};
+  bit [31:0] rw_defaults[6] = '{32'd1, 32'd850, 32'd100, 32'd16, 32'd64, 32'd7};
+  bit [31:0] cross_config[6] = '{32'd0, 32'd6, 32'd2047, 32'd63, 32'd200, 32'd3};
+
+  // counter values as the model counts them, with the time each was reached
+  bit history_on = 0;
+  real counter_time[3][$];
+  longint counter_value[3][$];
+
+  always @(negedge clk) begin
+    longint values[3];
+    values[0] = model.ack_drops;
+    values[1] = model.retransmits;
+    values[2] = model.giveups;
+    if (history_on)
+      for (int i = 0; i < 3; i++)
+        if (counter_value[i].size() == 0 || counter_value[i][counter_value[i].size() - 1] != values[i]) begin
+          counter_time[i].push_back($realtime);
+          counter_value[i].push_back(values[i]);
+        end
+  end
+
+  // Values older than a snapshot can be are dropped, which keeps the search short.
+  function automatic void prune_history();
+    for (int i = 0; i < 3; i++)
+      while (counter_value[i].size() > 1 && counter_time[i][1] < $realtime - SNAPSHOT_AGE - MODEL_LEAD) begin
+        void'(counter_time[i].pop_front());
+        void'(counter_value[i].pop_front());
+      end
+  endfunction
+
+  // A snapshot read at 'read_time' may show 0 after a reset, or any value that the counter held
+  // within the snapshot age before the read.
+  function automatic bit counted(int index, bit [31:0] value, real read_time);
+    if (value == 0)
+      return 1;
+    for (int i = 0; i < counter_value[index].size(); i++) begin
+      real from = counter_time[index][i];
+      real to = i + 1 < counter_value[index].size() ? counter_time[index][i + 1] : read_time + MODEL_LEAD;
+      if (32'(counter_value[index][i]) == value && to >= read_time - SNAPSHOT_AGE && from <= read_time + MODEL_LEAD)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  bit poll_on = 0;
+  int cross_kind;
+  string cross_name;
+  real cross_reset_time;
+  bit status_low_seen;
+  int polled_reads;
+
+  task automatic check_polled(bit [11:0] addr, bit [31:0] data, real read_time);
+    int index = -1;
+    foreach (rw_addrs[i])
+      if (rw_addrs[i] == addr)
+        index = i;
+    if (index >= 0) begin
+      if (data != cross_config[index] && !(cross_kind != RESET_CORE && data == rw_defaults[index]))
+        fail($sformatf("%s: register %h reads %h, which was never written and is not its reset value", cross_name, addr, data));
+    end
+    else
+      case (addr)
+        ADDR_STATUS: begin
+          if (data[31:2] != 0)
+            fail($sformatf("%s: STATUS reads %h", cross_name, data));
+          if (cross_kind != RESET_APB && read_time > cross_reset_time && !data[0])
+            status_low_seen = 1;
+        end
+        ADDR_ACK_DROPS, ADDR_RETRANSMITS, ADDR_GIVEUPS: begin
+          int counter = addr == ADDR_ACK_DROPS ? 0 : addr == ADDR_RETRANSMITS ? 1 : 2;
+          if (!counted(counter, data, read_time))
+            fail($sformatf("%s: counter %h reads %0d, a value it never held within a snapshot's age", cross_name, addr, data));
+        end
+        default:
+          if (data != ID_VALUE)
+            fail($sformatf("%s: ID reads %h", cross_name, data));
+      endcase
+  endtask
+
+  // STATUS every third read, so that a core reset shows in it
+  task automatic cross_poller();
+    bit [11:0] order[] = '{ADDR_STATUS, ADDR_ACK_DROPS, ADDR_CTRL, ADDR_STATUS, ADDR_TICK, ADDR_RETRANSMITS,
+                           ADDR_STATUS, ADDR_TIMEOUT, ADDR_GIVEUPS, ADDR_STATUS, ADDR_AGE_LIMIT, ADDR_ID,
+                           ADDR_STATUS, ADDR_SWEEP_INTERVAL, ADDR_RETRY_LIMIT};
+    int position = 0;
+    while (poll_on) begin
+      bit [31:0] data;
+      bit slverr;
+      bit [11:0] addr = order[position % order.size()];
+      apb_transfer(0, addr, 0, data, slverr);
+      position++;
+      polled_reads++;
+      if (slverr)
+        fail($sformatf("%s: read of %h signalled an error", cross_name, addr));
+      check_polled(addr, data, $realtime);
+    end
+  endtask
+
+  // The timestamp shows which TICK the core uses: 6 in the configuration under test, 850 after a reset.
+  task automatic check_slow_tick(string context_name);
+    bit [11:0] now_first;
+    bit [11:0] now_last;
+    longint from_edge;
+    longint to_edge;
+    probe_now(now_first, from_edge, to_edge);
+    wait_edges(300);
+    probe_now(now_last, from_edge, to_edge);
+    if (12'(now_last - now_first) > 1)
+      fail($sformatf("%s: timestamp advanced %0d ticks in about 300 cycles, so TICK is not its reset value",
+                     context_name, 12'(now_last - now_first)));
+  endtask
+
+  function automatic bit [23:0] missing_key();
+    bit [23:0] key;
+    do
+      key = 24'($urandom);
+    while (model.find_way(key) >= 0);
+    return key;
+  endfunction
+
+  task automatic cross_trial(int kind, real offset);
+    real base = ($floor($realtime / REPLAY_PERIOD) + 1.0) * REPLAY_PERIOD + 0.2;
+    cross_kind = kind;
+    cross_name = $sformatf("%s at %0.3f ns", kind == RESET_CORE ? "rst_n" : kind == RESET_APB ? "presetn" : "both resets",
+                           WINDOW_START + offset);
+
+    // setup: both resets at their minimum lengths, the configuration under test, eight entries
+    // and 90 dropped acknowledgments
+    #(base - $realtime);
+    reserved.delete();
+    rst_n = 0;
+    presetn = 0;
+    fork
+      #(CORE_RESET_CYCLES * period_ns + 0.3) rst_n = 1;
+      #(APB_RESET_CYCLES * PCLK_PERIOD + 4.1) presetn = 1;
+    join
+    foreach (rw_addrs[i])
+      apb_write(rw_addrs[i], cross_config[i]);
+    wait_ready();
+    core_traffic_pool(8);
+    foreach (key_pool[i])
+      void'(push_send(key_pool[i], 0, 0, 0, SENT_NEW));
+    wait_quiet();
+    for (int i = 0; i < CROSS_DROPS; i++)
+      push_ack(missing_key(), 24'($urandom), $urandom);
+    wait_quiet();
+    // The last dropped acknowledgment must be older than a snapshot can be when the reads start,
+    // so that a read in the window can show only 90 or a value counted after a reset.
+    if ($realtime > base + WINDOW_START - POLL_LEAD - SNAPSHOT_AGE - MODEL_LEAD)
+      fail($sformatf("%s: the setup ended %0.1f ns after the setup reset, too late for the window", cross_name,
+                     $realtime - base));
+
+    // traffic that changes no counter, APB reads throughout, and the reset under test placed
+    // 0.1 ns before the edge
+    #(base + WINDOW_START - POLL_LEAD - $realtime);
+    prune_history();
+    ack_no_drop = 1;
+    send_auto_pct = 50;
+    ack_auto_pct = 30;
+    status_low_seen = 0;
+    cross_reset_time = base + WINDOW_START + offset;
+    poll_on = 1;
+    fork
+      cross_poller();
+      begin
+        #(cross_reset_time - 0.1 - $realtime);
+        ack_auto_pct = 0;
+        case (kind)
+          RESET_CORE: core_reset_pulse(CORE_RESET_CYCLES * period_ns);
+          RESET_APB: apb_reset_pulse(APB_RESET_CYCLES * PCLK_PERIOD);
+          default:
+            fork
+              core_reset_pulse(CORE_RESET_CYCLES * period_ns);
+              apb_reset_pulse(APB_RESET_CYCLES * PCLK_PERIOD);
+            join
+        endcase
+        wait_ns(100);
+        send_auto_pct = 0;
+
+        // configuration in force: the APB registers once ready rises after a core reset, the
+        // reset values within 24 pclk cycles after an APB reset
+        if (kind == RESET_APB) begin
+          wait_ns(240);
+          check_slow_tick(cross_name);
+        end
+        else begin
+          wait_ready();
+          if (kind == RESET_CORE)
+            check_tick(6, 50, cross_name);
+          else
+            check_slow_tick(cross_name);
+        end
+        wait_quiet();
+        poll_on = 0;
+      end
+    join
+    ack_no_drop = 0;
+
+    foreach (rw_addrs[i])
+      apb_expect(rw_addrs[i], kind == RESET_CORE ? cross_config[i] : rw_defaults[i], cross_name);
+    wait_status(32'h3, cross_name);
+    if (kind != RESET_APB && !status_low_seen)
+      fail($sformatf("%s: STATUS never showed the core in reset", cross_name));
+    wait_ns(300);
+    apb_expect(ADDR_ACK_DROPS, 32'(model.ack_drops), {cross_name, " ACK_DROPS"});
+    apb_expect(ADDR_RETRANSMITS, 32'(model.retransmits), {cross_name, " RETRANSMITS"});
+    apb_expect(ADDR_GIVEUPS, 32'(model.giveups), {cross_name, " GIVEUPS"});
+  endtask
+
+  task automatic test_reset_crossing();
+    real clk_offsets[$];
+    real pclk_offsets[$];
+    real period_start = REPLAY_PERIOD + 0.2;
+    real clk_edge = period_ns / 2.0;
+    real pclk_edge = 3.3 + PCLK_PERIOD / 2.0;
+    int trials = 0;
+
+    // edges of the window, from any base
+    while (clk_edge < period_start + WINDOW_START + WINDOW_LENGTH) begin
+      if (clk_edge >= period_start + WINDOW_START)
+        clk_offsets.push_back(clk_edge - period_start - WINDOW_START);
+      clk_edge += period_ns;
+    end
+    while (pclk_edge < period_start + WINDOW_START + WINDOW_LENGTH) begin
+      if (pclk_edge >= period_start + WINDOW_START)
+        pclk_offsets.push_back(pclk_edge - period_start - WINDOW_START);
+      pclk_edge += PCLK_PERIOD;
+    end
+    max_edges = longint'(2 * clk_offsets.size() + 2 * pclk_offsets.size()) * 3 * 1250 + 4000;
+    history_on = 1;
+
+    // in time order, each edge with the reset of its clock alone and with both
+    while (clk_offsets.size() != 0 || pclk_offsets.size() != 0) begin
+      bit on_clk = pclk_offsets.size() == 0 || (clk_offsets.size() != 0 && clk_offsets[0] < pclk_offsets[0]);
+      real offset = on_clk ? clk_offsets.pop_front() : pclk_offsets.pop_front();
+      cross_trial(on_clk ? RESET_CORE : RESET_APB, offset);
+      cross_trial(RESET_BOTH, offset);
+      trials += 2;
+    end
+    $display("run reset_crossing: %0d trials in a %0.0f ns window, %0d APB reads checked", trials, WINDOW_LENGTH,
+             polled_reads);
+  endtask
+
   // RANDOM
   task automatic random_config();
     apb_write(ADDR_CTRL, $urandom_range(1));
@@ -2115,48 +2514,63 @@ module udr_tb;
     apb_write(ADDR_RETRY_LIMIT, $urandom);
   endtask
 
+  // Each round starts from both resets with the seed after the previous one.
   task automatic test_random();
     int shard;
     int set;
-    max_edges = 14000;
-    start();
-    random_config();
-
-    // a crowded set, a second set of three, and scattered keys on two shards
-    shard = $urandom_range(SHARDS - 1);
-    set = $urandom_range(SETS - 1);
-    for (int i = 0; i < 6; i++)
-      key_pool.push_back(key_for(shard, set));
-    set = (set + 1 + $urandom_range(SETS - 2)) % SETS;
-    for (int i = 0; i < 3; i++)
-      key_pool.push_back(key_for(shard, set));
-    for (int i = 0; i < 7; i++)
-      key_pool.push_back(key_for($urandom_range(1) ? shard : (shard + 1) % SHARDS, $urandom_range(SETS - 1)));
-
-    for (int phase = 0; phase < 8; phase++) begin
-      send_auto_pct = $urandom_range(30, 100);
-      ack_auto_pct = $urandom_range(10, 90);
-      rtx_ready_pct = $urandom_range(100);
-      wait_edges($urandom_range(300, 900));
-      if (phase % 3 == 2)
-        random_config();
-      if (phase == 4) begin
-        send_auto_pct = 0;
-        ack_auto_pct = 0;
-        wait_quiet();
+    int rounds = 1;
+    longint stalled;
+    longint no_entry;
+    void'($value$plusargs("rounds=%d", rounds));
+    max_edges = 14000 * rounds;
+    for (int round = 0; round < rounds; round++) begin
+      if (round != 0) begin
+        void'($urandom(seed + round));
+        key_pool.delete();
+        reserved.delete();
+        rtx_ready_pct = 100;
       end
+      stalled = model.status_seen[STALLED];
+      no_entry = model.status_seen[NO_ENTRY];
+      start();
+      random_config();
 
-      // windows fill up when acknowledgments are rare
-      if (phase == 5) begin
-        send_auto_pct = 100;
-        ack_auto_pct = 2;
-        wait_edges(900);
+      // a crowded set, a second set of three, and scattered keys on two shards
+      shard = $urandom_range(SHARDS - 1);
+      set = $urandom_range(SETS - 1);
+      for (int i = 0; i < 6; i++)
+        key_pool.push_back(key_for(shard, set));
+      set = (set + 1 + $urandom_range(SETS - 2)) % SETS;
+      for (int i = 0; i < 3; i++)
+        key_pool.push_back(key_for(shard, set));
+      for (int i = 0; i < 7; i++)
+        key_pool.push_back(key_for($urandom_range(1) ? shard : (shard + 1) % SHARDS, $urandom_range(SETS - 1)));
+
+      for (int phase = 0; phase < 8; phase++) begin
+        send_auto_pct = $urandom_range(30, 100);
+        ack_auto_pct = $urandom_range(10, 90);
+        rtx_ready_pct = $urandom_range(100);
+        wait_edges($urandom_range(300, 900));
+        if (phase % 3 == 2)
+          random_config();
+        if (phase == 4) begin
+          send_auto_pct = 0;
+          ack_auto_pct = 0;
+          wait_quiet();
+        end
+
+        // windows fill up when acknowledgments are rare
+        if (phase == 5) begin
+          send_auto_pct = 100;
+          ack_auto_pct = 2;
+          wait_edges(900);
+        end
       end
+      if (model.status_seen[STALLED] == stalled || model.status_seen[NO_ENTRY] == no_entry)
+        fail($sformatf("random traffic of seed %0d missed a full window or a full set", seed + round));
+      stop_traffic();
+      check_counters($sformatf("random seed %0d", seed + round));
     end
-    if (model.status_seen[STALLED] == 0 || model.status_seen[NO_ENTRY] == 0)
-      fail("random traffic missed a full window or a full set");
-    stop_traffic();
-    check_counters("random");
   endtask
 
   // RUN
@@ -2182,6 +2596,7 @@ module udr_tb;
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
+      "reset_crossing": test_reset_crossing();
       "random": test_random();
       default: fail($sformatf("no test named %s", test_name));
     endcase
