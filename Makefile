@@ -62,7 +62,7 @@ include tools/tools.mk
 SHARD_PLACED_DEF ?= $(BUILD)/udr_shard/place/udr_shard.def
 SHARD_PLACED_NETLIST ?= $(BUILD)/udr_shard/place/udr_shard.v
 
-.PHONY: all synth synth-shard synth-top bench xcheck equiv-shard banned-cells signoff-early ci signoff
+.PHONY: all synth synth-shard synth-top bench xcheck equiv-shard banned-cells signoff-early ci signoff signoff-frozen
 
 all: synth
 
@@ -137,17 +137,33 @@ ci:
 # SIGNOFF_RECORD=--record has the command write its figures to
 # runs/signoff.csv, which is then committed.
 SIGNOFF_RECORD ?=
-SIGNOFF_STEPS := \
+FROZEN_STEPS := \
     "$(SIGNOFF_RUN) signoff/udr_shard.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shard" \
     "$(SIGNOFF_RUN) signoff/udr_shim.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shim" \
     "$(MAKE) targets" "$(MAKE) frozen-outline-check"
+ECO_STEPS := \
+    "$(SIGNOFF_RUN) signoff/udr_shard_eco.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shard-eco" \
+    "$(SIGNOFF_RUN) signoff/udr_shim_eco.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shim-eco" \
+    "$(MAKE) targets-eco" "$(MAKE) handoff"
+
+# $(call run_steps,STEPS)
+define run_steps
+failed=(); \
+for step in $(1); do \
+    echo "== $$step"; \
+    $$step || failed+=("$$step"); \
+done; \
+for step in "$${failed[@]}"; do echo "FAILED: $$step"; done; \
+test $${#failed[@]} -eq 0
+endef
+
+# signoff-frozen stops at the stock-kit build. signoff goes on to the
+# kit-update ECO on the frozen final databases, its sign-off and the hand-off.
+signoff-frozen:
+	$(MAKE) gds-shard gds-top equiv-shard xcheck banned-cells scan-shift
+	$(call run_steps,$(FROZEN_STEPS))
 
 signoff:
 	$(MAKE) gds-shard gds-top equiv-shard xcheck banned-cells scan-shift
-	failed=(); \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "== $$step"; \
-	    $$step || failed+=("$$step"); \
-	done; \
-	for step in "$${failed[@]}"; do echo "FAILED: $$step"; done; \
-	test $${#failed[@]} -eq 0
+	$(MAKE) kit-update gds-eco eco-shard
+	$(call run_steps,$(FROZEN_STEPS) $(ECO_STEPS))

@@ -102,16 +102,30 @@ ECO_TOP_SIGNOFF := $(BUILD)/signoff/udr_shim-eco
 ECO_KIT_LEFS := $(foreach vt,R L SL,$(BUILD)/kit/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 ECO_CELL_LEFS := $(ECO_KIT_LEFS) $(BUILD)/kit/asap7/lef/fakeram_256x128.lef
 
-.PHONY: targets-eco banned-cells-eco target-slvt-eco target-utilization-eco target-channels-eco \
+.PHONY: targets-eco scan-shift-eco banned-cells-eco target-slvt-eco target-utilization-eco target-channels-eco \
     target-ir-eco flat-timing-eco frozen-outline-check-eco eco-changes
 
 targets-eco:
 	status=0; \
-	for target in banned-cells-eco target-slvt-eco target-utilization-eco target-channels-eco \
+	for target in scan-shift-eco banned-cells-eco target-slvt-eco target-utilization-eco target-channels-eco \
 	        target-ir-eco flat-timing-eco frozen-outline-check-eco eco-changes; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# The ECO keeps every chain's order, so the frozen stitch records still name
+# the chains.
+scan-shift-eco:
+	rm -rf $(CHECKS)/scan_shift-eco
+	python3 scripts/scan_shift.py --top udr_shard --netlist $(ECO_SHARD_NETLIST) \
+	    --stitch-log $(SHARD_STITCH_LOG) --cell-models $(CELL_MODELS) --model $(SRAM_MODEL) \
+	    --out $(CHECKS)/scan_shift-eco/udr_shard >/dev/null
+	$(call run_scan_shift,$(CHECKS)/scan_shift-eco/udr_shard)
+	python3 scripts/scan_shift.py --top udr_shim --netlist $(ECO_TOP_NETLIST) \
+	    --netlist $(ECO_SHARD_NETLIST) --stitch-log $(TOP_STITCH_LOG) \
+	    --shard-stitch-log $(SHARD_STITCH_LOG) --cell-models $(CELL_MODELS) --model $(SRAM_MODEL) \
+	    --out $(CHECKS)/scan_shift-eco/udr_shim >/dev/null
+	$(call run_scan_shift,$(CHECKS)/scan_shift-eco/udr_shim)
 
 banned-cells-eco:
 	python3 scripts/banned_cells.py $(addprefix --lef ,$(ECO_KIT_LEFS)) --max 0 \

@@ -37,6 +37,7 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "udr_shard"
 lef = "$shard_views/udr_shard.lef"
 gds = "build/udr_shard/eco/udr_shard.gds"
+report = "build/signoff/udr_shard-eco/report.json"
 lib = { slow = "$shard_views/udr_shard_ss.lib", typical = "$shard_views/udr_shard_tt.lib", fast = "$shard_views/udr_shard_ff.lib" }
 
 [[mode]]
