@@ -131,9 +131,9 @@ The ECO build applies the kit update, which a script makes at build time from th
 What is not signed off
 ----------------------
 
-The frozen build passed sign-off at both levels in release-01, with flat timing across the hierarchy met by 18 ps of setup at SS and 9 ps of hold at FF.
+The frozen build passed sign-off at both levels in freeze-01, with flat timing across the hierarchy met by 43 ps of setup at SS and 11 ps of hold at FF.
 
-**[Placeholder, to be filled in: the ECO build's sign-off verdict at both levels, with the run that gave it.]**
+The ECO build is not signed off. In eco-03 its whole sign-off passed every check of the design at both levels, and failed only the record check, which needs a run with ``--record``, and at the top the levels check, which reads the shard's verdict.
 
 The following are not covered by sign-off in either build.
 

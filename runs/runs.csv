@@ -92,3 +92,7 @@ top-route-23,udr_shim,signoff (partial),25.7,0.0,10.6,0,not run,not run,not run
 eco-top-03,udr_shim,frozen signoff (partial),22.5,0.0,10.7,not run,0,4603.7,27245
 eco-top-03,udr_shim,eco routed,9.1,0.0,14.0,0,0,4799.9,27627
 eco-top-03,udr_shim,signoff (partial),13.6,0.0,12.2,0,0,4799.9,27627
+freeze-01,udr_shard,signoff,131.5,0.0,25.0,6,0,1961.0,14480
+freeze-01,udr_shim,signoff,25.7,0.0,10.6,0,0,4603.7,27245
+eco-03,udr_shard,signoff (record missing),39.5,0.0,25.5,not run,0,2182.2,15361
+eco-03,udr_shim,signoff (record missing),13.6,0.0,12.2,not run,0,4799.9,27627

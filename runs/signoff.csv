@@ -4,33 +4,33 @@ udr_shard,bench_send_latency_cycles,9
 udr_shard,bench_send_rate_pct,100
 udr_shard,bench_workload_end_ns,10344.1
 udr_shard,bench_workload_start_ns,936.1
-udr_shard,cell_area_um2,1975.46
+udr_shard,cell_area_um2,1961.02
 udr_shard,core_area_um2,15250.9
 udr_shard,die_area_um2,15250.9
 udr_shard,excepted_endpoints,0
 udr_shard,exceptions,2
-udr_shard,hold_slack_ns,0.025095
+udr_shard,hold_slack_ns,0.024951
 udr_shard,period_ns,1.176
-udr_shard,power_mw,24.4402
-udr_shard,setup_slack_ns,0.090717
+udr_shard,power_mw,24.4873
+udr_shard,setup_slack_ns,0.131494
 udr_shard,synth_cells,9774
 udr_shard,timed_endpoints,12686
-udr_shard,wire_length_um,138134
+udr_shard,wire_length_um,145315
 udr_shim,bench_ack_rate_pct,100
 udr_shim,bench_send_latency_cycles,9
 udr_shim,bench_send_rate_pct,100
 udr_shim,bench_workload_end_ns,10344.1
 udr_shim,bench_workload_start_ns,936.1
-udr_shim,cell_area_um2,4616.79
+udr_shim,cell_area_um2,4603.71
 udr_shim,core_area_um2,168545
 udr_shim,die_area_um2,168545
 udr_shim,excepted_endpoints,665
 udr_shim,exceptions,15
-udr_shim,hold_slack_ns,0.010431
+udr_shim,hold_slack_ns,0.010567
 udr_shim,max_delays_ns,11.176
 udr_shim,period_ns,1.176
-udr_shim,power_mw,202.605
-udr_shim,setup_slack_ns,0.018961
+udr_shim,power_mw,203.173
+udr_shim,setup_slack_ns,0.025738
 udr_shim,synth_cells,18596
 udr_shim,timed_endpoints,33647
-udr_shim,wire_length_um,615083
+udr_shim,wire_length_um,621013
