@@ -124,6 +124,7 @@ ci:
 	for config in signoff/*.toml; do signoff validate $$config; done
 	$(SIGNOFF_RUN) signoff/udr_shard.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/udr_shard
 	$(SIGNOFF_RUN) signoff/udr_shim.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/udr_shim
+	$(MAKE) mutant-proofs
 	$(MAKE) place-shard
 	$(MAKE) equiv-shard
 	$(MAKE) synth-top views-shard

@@ -88,6 +88,52 @@ frozen-outline-check:
 	python3 scripts/check_targets.py outline --record $(FROZEN_OUTLINE) \
 	    --shard-def $(SHARD_CHECK_DEF) --top-def $(TOP_CHECK_DEF)
 
+# MUTANT PROOFS
+# Three control mutants survive the mutation check of sign-off. These proofs
+# show that none of them changes what the block's ports see, and each has a
+# variant that must fail. They run on a copy of rtl/ with two edits, each of
+# which must match exactly once.
+MUTANT_PROOFS := $(CHECKS)/mutant_proofs
+
+# $(call replace_once,FILE,TEXT,SED EXPRESSION)
+define replace_once
+count=$$({ grep -o -w -F -e '$(2)' $(1) || true; } | wc -l); \
+test $$count -eq 1 || { printf 'FAIL  %s: "%s" found %s times, expected once\n' $(1) '$(2)' $$count; exit 1; }; \
+sed -i "$(3)" $(1); \
+! grep -q -w -F -e '$(2)' $(1) || { printf 'FAIL  %s: "%s" left after the edit\n' $(1) '$(2)'; exit 1; }
+endef
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	rm -rf $(MUTANT_PROOFS)
+	mkdir -p $(MUTANT_PROOFS)
+	cp -r rtl $(MUTANT_PROOFS)/rtl
+	cp tb/formal/* $(MUTANT_PROOFS)/
+
+# The formal flow's reader rejects $$onehot0. The assertion that uses it is
+# rewritten, though the proofs drop the RTL's own assertions.
+	$(call replace_once,$(MUTANT_PROOFS)/rtl/udr_shard_compare.sv,$$onehot0(hit),s/\$$onehot0(hit)/((hit \& (hit - 1'b1)) == '0)/)
+
+	cp rtl/udr_dispatch.sv $(MUTANT_PROOFS)/udr_dispatch_mutant.sv
+	$(call replace_once,$(MUTANT_PROOFS)/udr_dispatch_mutant.sv,module udr_dispatch,s/^module udr_dispatch$$/module udr_dispatch_mutant/)
+	$(call replace_once,$(MUTANT_PROOFS)/udr_dispatch_mutant.sv,if (ack_take && (ack_head_side == side[0])) begin,s/if (ack_take && (ack_head_side == side\[0\])) begin/if (1'b1) begin/)
+
+# abc can hang where TMPDIR is long, so it is set to /tmp.
+	cd $(MUTANT_PROOFS) && TMPDIR=/tmp python3 $(CURDIR)/scripts/mutant_proofs.py --timeout 300 \
+	    --task pass retransmit_empty.sby pdr '97 credit rule' \
+	    --task pass retransmit_empty.sby kind '97 credit rule' \
+	    --task fail retransmit_empty.sby without_credit_rule '97 without the credit rule' \
+	    --task fail retransmit_empty.sby reach_four_staged '97 four retransmits staged, reachable' \
+	    --task fail retransmit_empty.sby reach_next_sweep '97 sweep after a full one, reachable' \
+	    --task pass sweep_done_reset.sby pdr32 '106 reset low 32 cycles' \
+	    --task pass sweep_done_reset.sby kind32 '106 reset low 32 cycles' \
+	    --task pass sweep_done_reset.sby pdr4 '106 reset low 4 cycles' \
+	    --task fail sweep_done_reset.sby pdr3 '106 reset low 3 cycles' \
+	    --task fail sweep_done_reset.sby bmc3 '106 reset low 3 cycles' \
+	    --task pass dispatch_sack_bus.sby pdr 'top SACK bus compared with a valid' \
+	    --task fail dispatch_sack_bus.sby sack_every_cycle 'top SACK bus compared in every cycle'
+
 # KIT UPDATE ECO
 # The same measurements on the ECO build: its netlists, DEFs and sign-off
 # folders. Every check runs, and targets-eco fails if any of them does.
