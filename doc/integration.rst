@@ -78,7 +78,7 @@ Supply and IR drop
 * The block's static IR-drop limit is 3% per rail (18.9 mV) from those feed points, shared as 2.5% in the top and 0.5% inside each shard. The chip's own drop down to the feed points is the chip's budget.
 * Each of the 32 SRAMs is assumed to draw 3 mW. The densest load is the SRAM row of each shard, about 1.9 W/mm2 along the north half of the block.
 
-In release-01 the drop was 1.18% on VDD (shard 0.23%, top 0.95%) and 1.32% on VSS (shard 0.22%, top 1.09%). Sign-off's power figure for the block at TT on the testbench's workload was 202.6 mW, with each shard counted by its own run (release-01).
+In release-1.0 the drop of the frozen build was 1.29% on VDD (shard 0.34%, top 0.96%) and 1.42% on VSS (shard 0.34%, top 1.08%), and that of the ECO build was 1.31% on VDD (shard 0.34%, top 0.98%) and 1.43% on VSS (shard 0.34%, top 1.10%). Sign-off's power figure for the block at TT on the testbench's workload was 203.2 mW in the frozen build and 205.6 mW in the ECO build, with each shard counted by its own run.
 
 Scan
 ----
@@ -128,16 +128,14 @@ The ECO build applies the kit update, which a script makes at build time from th
 * The frozen databases of both levels are closed by ECO under the same limits. The netlists, GDS, SPEF, timing models and reports therefore all differ from the frozen build's.
 * The outlines, the block's ports and the shard pins are those of the frozen build, so the chip floorplan and the pins of the block's abstract do not change between the two.
 
-What is not signed off
-----------------------
+Sign-off status
+---------------
 
-The frozen build passed sign-off at both levels in freeze-01, with flat timing across the hierarchy met by 43 ps of setup at SS and 11 ps of hold at FF.
-
-The ECO build is not signed off. In eco-03 its whole sign-off passed every check of the design at both levels, and failed only the record check, which needs a run with ``--record``, and at the top the levels check, which reads the shard's verdict.
+Both builds passed sign-off at both levels in release-1.0, one ``make signoff`` on a clean checkout of commit 7efd35f. Flat timing across the hierarchy was met in the frozen build by 43 ps of setup at SS and 11 ps of hold at FF, and in the ECO build by 23 ps and 12 ps.
 
 The following are not covered by sign-off in either build.
 
-* Sign-off's DRC ran on a sample of 10 um windows, 36 of the shard's 160 and 350 of the top's 1,748 in release-01.
+* Sign-off's DRC ran on a sample of 10 um windows, 36 of the shard's 160 and 350 of the top's 1,748 in release-1.0.
 * The SRAMs have no layout and are taken as their LEF pins. Their timing model exists at the typical corner only, and the constraints derate it by 10% early and late at every corner.
 * Power and IR drop rest on the assumed 3 mW per SRAM, so they are estimates.
 * The kit's technology LEF has no antenna rules, so no antenna check was run.

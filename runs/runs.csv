@@ -96,3 +96,7 @@ freeze-01,udr_shard,signoff,131.5,0.0,25.0,6,0,1961.0,14480
 freeze-01,udr_shim,signoff,25.7,0.0,10.6,0,0,4603.7,27245
 eco-03,udr_shard,signoff (record missing),39.5,0.0,25.5,not run,0,2182.2,15361
 eco-03,udr_shim,signoff (record missing),13.6,0.0,12.2,not run,0,4799.9,27627
+release-1.0,udr_shard,signoff,131.5,0.0,25.0,6,0,1961.0,14480
+release-1.0,udr_shim,signoff,25.7,0.0,10.6,0,0,4603.7,27245
+release-1.0,udr_shard,signoff (ECO),39.5,0.0,25.5,not run,0,2182.2,15361
+release-1.0,udr_shim,signoff (ECO),13.6,0.0,12.2,not run,0,4799.9,27627

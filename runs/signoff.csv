@@ -16,6 +16,23 @@ udr_shard,setup_slack_ns,0.131494
 udr_shard,synth_cells,9774
 udr_shard,timed_endpoints,12686
 udr_shard,wire_length_um,145315
+udr_shard-eco,bench_ack_rate_pct,100
+udr_shard-eco,bench_send_latency_cycles,9
+udr_shard-eco,bench_send_rate_pct,100
+udr_shard-eco,bench_workload_end_ns,10344.1
+udr_shard-eco,bench_workload_start_ns,936.1
+udr_shard-eco,cell_area_um2,2182.22
+udr_shard-eco,core_area_um2,15250.9
+udr_shard-eco,die_area_um2,15250.9
+udr_shard-eco,excepted_endpoints,0
+udr_shard-eco,exceptions,2
+udr_shard-eco,hold_slack_ns,0.025474
+udr_shard-eco,period_ns,1.176
+udr_shard-eco,power_mw,24.7534
+udr_shard-eco,setup_slack_ns,0.039509
+udr_shard-eco,synth_cells,9774
+udr_shard-eco,timed_endpoints,12686
+udr_shard-eco,wire_length_um,146723
 udr_shim,bench_ack_rate_pct,100
 udr_shim,bench_send_latency_cycles,9
 udr_shim,bench_send_rate_pct,100
@@ -34,3 +51,21 @@ udr_shim,setup_slack_ns,0.025738
 udr_shim,synth_cells,18596
 udr_shim,timed_endpoints,33647
 udr_shim,wire_length_um,621013
+udr_shim-eco,bench_ack_rate_pct,100
+udr_shim-eco,bench_send_latency_cycles,9
+udr_shim-eco,bench_send_rate_pct,100
+udr_shim-eco,bench_workload_end_ns,10344.1
+udr_shim-eco,bench_workload_start_ns,936.1
+udr_shim-eco,cell_area_um2,4799.9
+udr_shim-eco,core_area_um2,168545
+udr_shim-eco,die_area_um2,168545
+udr_shim-eco,excepted_endpoints,665
+udr_shim-eco,exceptions,15
+udr_shim-eco,hold_slack_ns,0.012198
+udr_shim-eco,max_delays_ns,11.176
+udr_shim-eco,period_ns,1.176
+udr_shim-eco,power_mw,205.583
+udr_shim-eco,setup_slack_ns,0.013605
+udr_shim-eco,synth_cells,18596
+udr_shim-eco,timed_endpoints,33647
+udr_shim-eco,wire_length_um,623784
