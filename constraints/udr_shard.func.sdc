@@ -1,7 +1,12 @@
 set_units -time ps -capacitance fF
 
 # CORE CLOCK
-create_clock -name clk -period 1176 [get_ports clk]
+# The 900 MHz grade sets CLK_PERIOD_PS to 1111 in the environment.
+set clk_period 1176
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period $::env(CLK_PERIOD_PS)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -35,17 +40,19 @@ set core [at_mean_arrival clk]
 
 # WIRE CYCLES TO THE CENTRE
 # Every input is registered at the pin and every output comes straight from a
-# flop, so the shard needs 40% of the cycle (470 ps) and leaves 60% (706 ps)
-# to the repeated wire between the centre column and the shard.
-set_input_delay {*}$core -max 706 $data_inputs
+# flop, so the shard needs 40% of the cycle and leaves 60% to the repeated
+# wire between the centre column and the shard: 706 ps at 1176 ps, 667 ps at
+# 1111 ps.
+set wire_budget [expr {round(0.6 * $clk_period)}]
+set_input_delay {*}$core -max $wire_budget $data_inputs
 set_input_delay {*}$core -min 0 $data_inputs
-set_output_delay {*}$core -max 706 $data_outputs
+set_output_delay {*}$core -max $wire_budget $data_outputs
 set_output_delay {*}$core -min 0 $data_outputs
 
 # SCAN PORTS
 # The chains shift only in shift mode, but their ports keep the same budget
 # here, so that no path from or to them goes unchecked.
-set_input_delay {*}$core -max 706 [get_ports scan_in*]
+set_input_delay {*}$core -max $wire_budget [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 706 [get_ports scan_out*]
+set_output_delay {*}$core -max $wire_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -1,7 +1,12 @@
 set_units -time ps -capacitance fF
 
 # CORE CLOCK
-create_clock -name clk -period 1176 [get_ports clk]
+# The 900 MHz grade sets CLK_PERIOD_PS to 1111 in the environment.
+set clk_period 1176
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period $::env(CLK_PERIOD_PS)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # APB CLOCK
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -76,12 +81,14 @@ set_output_delay {*}$apb -max 4000 $west_outputs
 set_output_delay {*}$apb -min 0 $west_outputs
 
 # SCAN PORTS
-# The ports keep half their clock's period as a budget. The scan inputs stay
-# timed: they reach only the first flop of each chain, and a false path would
-# make them asynchronous inputs to the crossing check.
-set_input_delay {*}$core -max 588 $core_scan_inputs
+# The ports keep half their clock's period as a budget (588 ps at 1176 ps,
+# 556 ps at 1111 ps). The scan inputs stay timed: they reach only the first
+# flop of each chain, and a false path would make them asynchronous inputs to
+# the crossing check.
+set scan_budget [expr {round($clk_period / 2.0)}]
+set_input_delay {*}$core -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 588 $core_scan_outputs
+set_output_delay {*}$core -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$apb -max 5000 $apb_scan_input
 set_input_delay {*}$apb -min 0 $apb_scan_input
@@ -100,7 +107,7 @@ set_false_path -to [get_ports scan_out*]
 # the unknown phase, so hold is not checked.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports presetn]
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # The same resets have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
@@ -108,9 +115,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # Configuration and status cross by a four-phase handshake. The held data must
 # settle within one core period, well ahead of the two-stage synchronized
 # request that qualifies it.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The acknowledge and the status data cross back under the same handshake.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The clocks are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Likewise from the core clock to the APB clock.
