@@ -10,6 +10,10 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 BUILD := build
+
+# The 900 MHz grade's clock period reaches the constraints through the
+# environment. Every other build runs without it.
+unexport CLK_PERIOD_PS
 STAMPS := $(BUILD)/stamps
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
@@ -58,6 +62,8 @@ include tools/tools.mk
 -include flow/kit_update.mk
 -include flow/eco.mk
 -include flow/handoff.mk
+-include flow/grade.mk
+-include scripts/hold.mk
 
 SHARD_PLACED_DEF ?= $(BUILD)/udr_shard/place/udr_shard.def
 SHARD_PLACED_NETLIST ?= $(BUILD)/udr_shard/place/udr_shard.v
