@@ -1,0 +1,134 @@
+source [file join [file dirname [info script]] .. eco eco.tcl]
+source [file join [file dirname [info script]] chains.tcl]
+
+# HOLD TARGETS
+# Derived in the specification, section "The 900 MHz grade". The shard
+# repairs to the difference that flat timing reads inside a shard, and the
+# top repairs its north and south ports against the outside hold that the
+# shards' registers add to the flat port reference.
+set shard_hold_target 12
+set top_hold_target 8
+set port_input_hold 20
+set port_output_hold 20
+set setup_target 5 ;# ps, on wires extracted as sign-off extracts them
+
+proc grade_hold_target {} {
+    return [expr {$::level eq "udr_shard" ? $::shard_hold_target : $::top_hold_target}]
+}
+
+# LOADING
+# As for the kit update's ECO, except that the top's ports keep the derived
+# outside hold in place of the back end's 60 and 70 ps.
+proc load_eco {odb} {
+    global level
+    if {$level eq "udr_shard"} {
+        load_routed_stage $odb
+        unset_case_analysis [get_ports scan_en]
+    } else {
+        load_backend $odb
+        read_grade_sdc
+    }
+    set_eco_cell_choice
+}
+
+proc read_grade_sdc {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    set reference [at_mean_arrival clk]
+    set outputs [get_ports {snd_req_ready snd_rsp_* ack_ready rtx_valid rtx_key* rtx_psn*}]
+    set_output_delay {*}$reference -min -$::port_output_hold $outputs
+    set inputs [get_ports {snd_req_valid snd_req_key* snd_req_tag* ack_valid ack_key* ack_psn* ack_sack* rtx_ready}]
+    set_input_delay {*}$reference -min -$::port_input_hold $inputs
+    set_backend_cell_choice
+}
+
+# HOLD CELLS
+# Every delay cell is judged at its output: a cell whose hold slack, less
+# its own early delay, still meets the target is taken out. One that can't
+# go is tried one size down, which is kept where the slack stays at the
+# target. The freest cells go first, and each decision reads the slack
+# again, so that two cells of one chain are never both taken for the same
+# margin.
+proc hold_cell_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match HB* [[$inst getMaster] getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
+proc early_arrival {pin} {
+    return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+}
+
+proc smaller_hold_cell {master} {
+    if {![regexp {^HB(\d)xp67_ASAP7_75t_(\w+)$} $master -> size vt] || $size <= 1} {
+        return ""
+    }
+    return HB[expr {$size - 1}]xp67_ASAP7_75t_$vt
+}
+
+# A delay cell next to a port is also that port's buffer, which sign-off
+# asks for. It is never taken out, and the smallest one may become a plain
+# buffer of the same flavour.
+proc at_port {inst} {
+    foreach pin {A Y} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc port_buffer {master} {
+    if {![regexp {^HB1xp67_ASAP7_75t_(\w+)$} $master -> vt]} {
+        return ""
+    }
+    return BUFx2_ASAP7_75t_$vt
+}
+
+proc trim_hold_cells {target} {
+    set block [ord::get_db_block]
+    set ranked {}
+    foreach name [hold_cell_names] {
+        lappend ranked [list [get_property [get_pins $name/Y] slack_min] $name]
+    }
+    set removed 0
+    set smaller 0
+    foreach entry [lsort -real -decreasing -index 0 $ranked] {
+        set name [lindex $entry 1]
+        set inst [$block findInst $name]
+        set output [get_pins $name/Y]
+        set slack [get_property $output slack_min]
+        set delay [expr {[early_arrival $output] - [early_arrival [get_pins $name/A]]}]
+        if {$slack - $delay >= $target && ![at_port $inst]} {
+            remove_buffers [list $name]
+            if {[$block findInst $name] eq "NULL"} {
+                incr removed
+                continue
+            }
+        }
+        set master [[$inst getMaster] getName]
+        set next [smaller_hold_cell $master]
+        if {$next eq "" && [at_port $inst]} {
+            set next [port_buffer $master]
+        }
+        if {$next eq ""} {
+            continue
+        }
+        replace_cell $inst $next
+        if {[get_property [get_pins $name/Y] slack_min] >= $target} {
+            incr smaller
+        } else {
+            replace_cell $inst $master
+        }
+    }
+    puts "hold cells: [llength $ranked] before, $removed taken out, $smaller made smaller, [llength [hold_cell_names]] left"
+    set out [open $::work/changes.txt a]
+    puts $out "hold cells: [llength $ranked] before, $removed taken out, $smaller made smaller"
+    close $out
+}
