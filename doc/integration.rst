@@ -59,7 +59,9 @@ The south budgets are larger because that neighbour sits across a channel. Hold 
 Constraints at the chip level
 -----------------------------
 
-We time the block at the chip with its abstract and its timing model of each corner (SS for setup, SS and FF for hold). The models are written in functional mode, one corner a session, from the block's functional constraints without their driving cells.
+We time the block at the chip with its abstract and its timing model of each corner (SS for setup, SS and FF for hold). The models are written in functional mode, one corner a session, on sign-off's SPEF, from the block's functional constraints without their driving cells. The hand-off times each model against its block under the same plain constraints and fails where a model is more than 5 ps optimistic (run record model-check).
+
+The delay arcs (clock to output) are nominal, so the chip derates them like any cell (``set_timing_derate -cell_delay``). The check arcs (setup, hold, minimum period and pulse width) already contain the block's own derates of 0.95 early and 1.05 late, so the chip must not derate them again and sets no ``-cell_check`` derate on the model instances. Each data input's pin capacitance includes the block's wire behind the pin, and the hold arcs at data inputs leave out the delay along that wire, so that hold at the block's inputs stays safe for any driver. Those hold arcs are pessimistic by up to that delay, at most 10.4 ps on the release-1.0 databases.
 
 * ``clk`` has a period of 1.176 ns and ``pclk`` 10 ns in functional mode, and both have 10 ns in shift mode. The two clocks are asynchronous, and the block constrains its own crossings between them.
 * ``scan_en`` is held by case analysis, at 0 in functional mode and at 1 in shift mode, so no path from it is timed inside the block. The chip must switch it only while the clocks are stopped, or time it itself against the block's netlists and parasitics.
@@ -67,7 +69,7 @@ We time the block at the chip with its abstract and its timing model of each cor
 * In functional mode the block takes a false path to every ``scan_out`` port. The timing model cannot carry an exception to a port, so its arcs to ``scan_out`` are timed as functional paths, and the chip repeats the false path.
 * The interface paths to the neighbours must fit in the budgets above, with the drivers and loads that the table assumes.
 
-For a flat check the chip reads both netlists, links ``udr_shim``, reads the top's SPEF and each shard's SPEF onto its instance (``read_spef -path``), and applies the block's SDC of the mode. These SDCs source the sign-off command's helper (``sdc.tcl`` of its installation), whose ``at_mean_arrival`` gives each port budget its reference register once the tree is built. Outside that installation the chip has to supply the helper with the SDCs.
+For a flat check the chip reads both netlists, links ``udr_shim``, reads the top's SPEF and each shard's SPEF onto its instance (``read_spef -path``), and applies the block's plain constraints of the mode and corner (``sdc/plain``). The source SDCs of the block take each port budget's reference register from the sign-off command's helper once the tree is built. The plain files have that register's clock arrival of the corner folded into each port delay, with the clock reconvergence credit that the timer gives an output check against it, and contain only SDC commands. Those of ``udr_shim`` are resolved across the hierarchy, as the chip applies them, so the mean arrival includes the shards' registers. They serve flat timing and not the top alone, whose sign-off mean counts only the top's registers. The hand-off times both levels again with the plain files and fails where any slack differs from that of the source SDC by more than 1 ps.
 
 Supply and IR drop
 ------------------
@@ -94,7 +96,7 @@ The ``clk`` chains hold 916 to 918 flops and chain 32 holds 217 (top-route-21), 
 Hand-off
 --------
 
-``make handoff-frozen`` and ``make handoff-eco`` gather the hand-off of each build in ``build/handoff/frozen`` and ``build/handoff/eco``, and ``make handoff`` does both. Nothing of it is committed. The targets build no layout and run no sign-off. A missing source fails them, and so does a layout that differs from the one its sign-off run judged, because the reports would then describe another layout. Setting ``HANDOFF_ALLOW_STALE=1`` ships such a layout and lists every difference at the end of the MANIFEST.
+``make handoff-frozen`` and ``make handoff-eco`` gather the hand-off of each build in ``build/handoff/frozen`` and ``build/handoff/eco``, ``make handoff-900`` that of the 900 MHz grade in ``build/handoff/900``, and ``make handoff`` does all three. Nothing of it is committed. The targets build no layout and run no sign-off. A missing source fails them, and so does a layout that differs from the one its sign-off run judged, because the reports would then describe another layout. Setting ``HANDOFF_ALLOW_STALE=1`` ships such a layout and lists every difference at the end of the MANIFEST.
 
 ============================================ ============================================================================
 file                                         content
@@ -103,16 +105,20 @@ file                                         content
 ``gds/udr_shim.gds``                         routed block with the eight shards merged in
 ``netlist/udr_shard.v``, ``udr_shim.v``      gate-level netlists with the scan chains, without fillers and taps
 ``shard/udr_shard.lef``                      shard abstract that the top was built with
-``shard/udr_shard_{ss,tt,ff}.lib``           shard timing models, one corner a session
+``shard/udr_shard_{ss,tt,ff}.lib``           shard timing models on sign-off's SPEF, one corner a session
+``shard/top_signoff/udr_shard_*.lib``        the shard models that the top was built and signed off with
 ``block/udr_shim.lef``                       block abstract, from the routed top database
-``block/udr_shim_{ss,tt,ff}.lib``            block timing models in functional mode, each with the shard's model of its corner
+``block/udr_shim_{ss,tt,ff}.lib``            block timing models in functional mode on sign-off's SPEF, each with the shipped shard model of its corner
 ``spef/udr_shard_{SS,TT,FF}.spef``           sign-off's extraction of the shard
 ``spef/udr_shim_{SS,TT,FF}.spef``            sign-off's extraction of the top, shards excluded
-``sdc/udr_{shard,shim}.{func,shift}.sdc``    constraints of both levels in both modes
+``sdc/udr_{shard,shim}.{func,shift}.sdc``    constraints of both levels in both modes, as sign-off reads them
+``sdc/plain/LEVEL.MODE.CORNER.sdc``          the same with every port budget made plain, at SS, TT and FF
 ``reports/LEVEL/report.json``                sign-off verdict, figures and the checksums of the files it judged
 ``reports/LEVEL/timing/MODE/CORNER/``        sign-off's timing reports (setup, hold, slew, capacitance, fanout, skew, period, pulse width)
 ``reports/LEVEL/ir/``                        sign-off's voltage and current maps and logs for VDD and VSS
 ``reports/flat_timing/``                     flat timing across the hierarchy at SS and FF in both modes
+``reports/sdc_check.txt``                    the plain constraints timed against the source SDCs
+``reports/model_check.txt``                  each block model timed against its block, SS and FF
 ``MANIFEST``                                 every file with its source
 ============================================ ============================================================================
 
@@ -131,7 +137,7 @@ The ECO build applies the kit update, which a script makes at build time from th
 Sign-off status
 ---------------
 
-Both builds passed sign-off at both levels in release-1.0, one ``make signoff`` on a clean checkout of commit 7efd35f. Flat timing across the hierarchy was met in the frozen build by 43 ps of setup at SS and 11 ps of hold at FF, and in the ECO build by 23 ps and 12 ps.
+Both builds passed sign-off at both levels in release-1.0, one ``make signoff`` on a clean checkout of commit 7efd35f. Flat timing across the hierarchy, with the parasitics read ahead of the constraints as sign-off reads them, is met on the release-1.0 databases in the frozen build by 56 ps of setup at SS and 11 ps of hold at FF, and in the ECO build by 23 ps and 12 ps (run record handoff-sdc). The release-1.0 run itself read the constraints first and gave 43 ps of setup for the frozen build.
 
 The following are not covered by sign-off in either build.
 
@@ -139,6 +145,6 @@ The following are not covered by sign-off in either build.
 * The SRAMs have no layout and are taken as their LEF pins. Their timing model exists at the typical corner only, and the constraints derate it by 10% early and late at every corner.
 * Power and IR drop rest on the assumed 3 mW per SRAM, so they are estimates.
 * The kit's technology LEF has no antenna rules, so no antenna check was run.
-* The block's own abstract and timing models are written by the hand-off and are not judged by sign-off, which times the top from the shards' models and its own layout.
+* The block's abstract and the timing models of both levels are written by the hand-off and are not judged by sign-off, which times the top from the shard models in ``shard/top_signoff`` and its own layout. The hand-off's own model check covers the timing models at SS and FF.
 * The interface paths to the neighbours are checked only against the budgets above. The chip closes them with its own clock tree.
 

@@ -2,7 +2,9 @@
 # What chip integration takes of each build, gathered under build/handoff/NAME
 # with a MANIFEST. Nothing here builds a layout or runs sign-off, so every
 # source must already exist, and a missing one fails the target. Only the
-# top's own abstract and timing models are written here, from its database.
+# top's abstract, the timing models of both levels and the plain constraints
+# are written here, and the timing models and constraints are checked against
+# the signed-off layouts.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/h-handoff
 HANDOFF_ALLOW_STALE ?=
@@ -13,6 +15,7 @@ HANDOFF_TOP_frozen := $(BUILD)/udr_shim/final
 HANDOFF_SIGNOFF_frozen := $(BUILD)/signoff/udr_shard $(BUILD)/signoff/udr_shim
 HANDOFF_KIT_frozen := $(PLATFORM_DIR)
 HANDOFF_FLAT_frozen ?= $(BUILD)/checks/flat_timing
+HANDOFF_SDC_ENV_frozen :=
 
 HANDOFF_SHARD_eco := $(BUILD)/udr_shard/eco
 HANDOFF_TOP_eco := $(BUILD)/udr_shim/eco
@@ -20,12 +23,32 @@ HANDOFF_SIGNOFF_eco := $(BUILD)/signoff/udr_shard-eco $(BUILD)/signoff/udr_shim-
 HANDOFF_KIT_eco := $(BUILD)/kit/asap7
 # The ECO build's flat timing goes beside the frozen one's unless it is named.
 HANDOFF_FLAT_eco ?= $(BUILD)/checks/flat_timing-eco
+HANDOFF_SDC_ENV_eco :=
+
+HANDOFF_SHARD_900 := $(BUILD)/udr_shard/grade900
+HANDOFF_TOP_900 := $(BUILD)/udr_shim/grade900
+HANDOFF_SIGNOFF_900 := $(BUILD)/signoff/udr_shard-900 $(BUILD)/signoff/udr_shim-900
+HANDOFF_KIT_900 := $(BUILD)/kit/asap7
+HANDOFF_FLAT_900 ?= $(BUILD)/checks/flat_timing-grade
+HANDOFF_SDC_ENV_900 := CLK_PERIOD_PS=1111
 
 # CONTENTS
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_TIMING_REPORTS := setup hold max_slew max_capacitance max_fanout max_skew min_period min_pulse_width
 corner_name = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+HANDOFF_LEVELS := udr_shard udr_shim
+# The constraints are checked where sign-off checks timing, at SS and FF.
+HANDOFF_CHECK_CORNERS := SS FF
+# Flat timing with the plain constraints must equal that with the sign-off
+# helper within this limit, and a block's model may be optimistic by at most
+# the second one.
+HANDOFF_SDC_LIMIT_PS := 1
+HANDOFF_MODEL_LIMIT_PS := 5
+# The top bounds the wire from each reset port to its synchronizer by a
+# maximum delay that ignores clock latency, which no setup arc of a model can
+# carry, so those two ports are left out of the model check.
+HANDOFF_MODEL_SKIP := udr_shim:rst_n udr_shim:presetn
 
 # $(call handoff_spef_files,LEVEL,SIGN-OFF FOLDER)
 handoff_spef_files = $(foreach corner,SS TT FF,spef/$(1)_$(corner).spef=$(2)/parasitics/$(corner).spef)
@@ -50,7 +73,8 @@ handoff_files = \
     netlist/udr_shard.v=$(HANDOFF_SHARD_$(1))/udr_shard.v \
     netlist/udr_shim.v=$(HANDOFF_TOP_$(1))/udr_shim.v \
     shard/udr_shard.lef=$(HANDOFF_SHARD_$(1))/udr_shard.lef \
-    $(foreach corner,$(HANDOFF_CORNERS),shard/udr_shard_$(corner).lib=$(HANDOFF_SHARD_$(1))/udr_shard_$(corner).lib) \
+    $(foreach corner,$(HANDOFF_CORNERS),shard/udr_shard_$(corner).lib=$(HANDOFF_WORK)/$(1)/shard/udr_shard_$(corner).lib) \
+    $(foreach corner,$(HANDOFF_CORNERS),shard/top_signoff/udr_shard_$(corner).lib=$(HANDOFF_SHARD_$(1))/udr_shard_$(corner).lib) \
     block/udr_shim.lef=$(HANDOFF_WORK)/$(1)/udr_shim.lef \
     $(foreach corner,$(HANDOFF_CORNERS),block/udr_shim_$(corner).lib=$(HANDOFF_WORK)/$(1)/udr_shim_$(corner).lib) \
     $(foreach level,udr_shard udr_shim,$(foreach mode,$(HANDOFF_MODES),sdc/$(level).$(mode).sdc=constraints/$(level).$(mode).sdc)) \
@@ -58,33 +82,116 @@ handoff_files = \
     $(call handoff_spef_files,udr_shim,$(lastword $(HANDOFF_SIGNOFF_$(1)))) \
     $(call handoff_signoff_files,udr_shard,$(firstword $(HANDOFF_SIGNOFF_$(1)))) \
     $(call handoff_signoff_files,udr_shim,$(lastword $(HANDOFF_SIGNOFF_$(1)))) \
-    $(call handoff_flat_files,$(HANDOFF_FLAT_$(1)))
+    $(call handoff_flat_files,$(HANDOFF_FLAT_$(1))) \
+    $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF, \
+        sdc/plain/$(level).$(mode).$(corner).sdc=$(HANDOFF_WORK)/$(1)/sdc/$(level).$(mode).$(corner).sdc))) \
+    reports/sdc_check.txt=$(HANDOFF_WORK)/$(1)/sdc/check.txt \
+    reports/model_check.txt=$(HANDOFF_WORK)/$(1)/models/check.txt
+
+# $(call handoff_session,SCRIPT,LOG,ENVIRONMENT): one timing session.
+handoff_session = env $(3) $(PNR) -threads $(THREADS) -exit $(1) >$(2) 2>&1 || { tail -20 $(2); exit 1; }
 
 # $(call handoff_build,BUILD)
 define handoff_build
-HANDOFF_ENV_$(1) := PLATFORM_DIR=$(HANDOFF_KIT_$(1)) VIEWS=$(HANDOFF_WORK)/$(1) \
-    TOP_ODB=$(HANDOFF_TOP_$(1))/udr_shim.odb SHARD_LEF=$(HANDOFF_SHARD_$(1))/udr_shard.lef \
-    SDC=constraints/udr_shim.func.sdc
+HANDOFF_SHARD_ENV_$(1) := PLATFORM_DIR=$(HANDOFF_KIT_$(1)) VIEWS=$(HANDOFF_WORK)/$(1)/shard LEVEL=udr_shard \
+    ODB=$(HANDOFF_SHARD_$(1))/udr_shard.odb SDC=constraints/udr_shard.func.sdc \
+    SPEF_DIR=$(firstword $(HANDOFF_SIGNOFF_$(1)))/parasitics $(HANDOFF_SDC_ENV_$(1))
+HANDOFF_ENV_$(1) := PLATFORM_DIR=$(HANDOFF_KIT_$(1)) VIEWS=$(HANDOFF_WORK)/$(1) LEVEL=udr_shim \
+    ODB=$(HANDOFF_TOP_$(1))/udr_shim.odb \
+    SHARD_LEF=$(HANDOFF_SHARD_$(1))/udr_shard.lef SDC=constraints/udr_shim.func.sdc \
+    SPEF_DIR=$(lastword $(HANDOFF_SIGNOFF_$(1)))/parasitics $(HANDOFF_SDC_ENV_$(1))
+HANDOFF_TIMING_ENV_$(1) := PLATFORM_DIR=$(HANDOFF_KIT_$(1)) SHARD_SIGNOFF=$(firstword $(HANDOFF_SIGNOFF_$(1))) \
+    TOP_SIGNOFF=$(lastword $(HANDOFF_SIGNOFF_$(1)))
 
-# VIEWS OF THE TOP
+# VIEWS
+# The timing models of both levels are written again on sign-off's
+# extraction, the top's with the shard's new model of its corner. The shard
+# models that the top was built and signed off with are shipped beside them.
 # The stamp lists its inputs without making them prerequisites, so the
 # hand-off never starts a rebuild of the layout it ships.
 $(HANDOFF_WORK)/$(1)/views.stamp: FORCE
-	@$(STAMP) $$@ -s KIT=$(HANDOFF_KIT_$(1)) $(HANDOFF_TOP_$(1))/udr_shim.odb \
-	    $(HANDOFF_SHARD_$(1))/udr_shard.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SHARD_$(1))/udr_shard_$(corner).lib) \
-	    $(HANDOFF_KIT_$(1))/rcx_patterns.rules $(HANDOFF_KIT_$(1))/setRC.tcl \
-	    constraints/udr_shim.func.sdc flow/handoff/views.tcl flow/common/settings.tcl
+	@$(STAMP) $$@ -s KIT=$(HANDOFF_KIT_$(1)) $(HANDOFF_TOP_$(1))/udr_shim.odb $(HANDOFF_SHARD_$(1))/udr_shard.odb \
+	    $(HANDOFF_SHARD_$(1))/udr_shard.lef \
+	    $(foreach folder,$(HANDOFF_SIGNOFF_$(1)),$(foreach corner,SS TT FF,$(folder)/parasitics/$(corner).spef)) \
+	    $(HANDOFF_KIT_$(1))/setRC.tcl -s "ENV=$(HANDOFF_SDC_ENV_$(1))" \
+	    constraints/udr_shard.func.sdc constraints/udr_shim.func.sdc flow/handoff/views.tcl \
+	    flow/common/settings.tcl flow/eco/timing_model.tcl flow/eco/hold_arcs.py
+
+$(HANDOFF_WORK)/$(1)/shard/udr_shard_%.lib: $(HANDOFF_WORK)/$(1)/views.stamp
+	$$(call run_layout,$(HANDOFF_WORK)/$(1),flow/handoff/views.tcl,shard_$$*,$$(HANDOFF_SHARD_ENV_$(1)) VIEW=$$*)
 
 $(HANDOFF_WORK)/$(1)/udr_shim.lef: $(HANDOFF_WORK)/$(1)/views.stamp
 	$$(call run_layout,$(HANDOFF_WORK)/$(1),flow/handoff/views.tcl,lef,$$(HANDOFF_ENV_$(1)) \
 	    VIEW=lef SHARD_LIB=$(HANDOFF_SHARD_$(1))/udr_shard_ss.lib)
 
-$(HANDOFF_WORK)/$(1)/udr_shim_%.lib: $(HANDOFF_WORK)/$(1)/views.stamp
+$(HANDOFF_WORK)/$(1)/udr_shim_%.lib: $(HANDOFF_WORK)/$(1)/views.stamp $(HANDOFF_WORK)/$(1)/shard/udr_shard_%.lib
 	$$(call run_layout,$(HANDOFF_WORK)/$(1),flow/handoff/views.tcl,$$*,$$(HANDOFF_ENV_$(1)) \
-	    VIEW=$$* SHARD_LIB=$(HANDOFF_SHARD_$(1))/udr_shard_$$*.lib)
+	    VIEW=$$* SHARD_LIB=$(HANDOFF_WORK)/$(1)/shard/udr_shard_$$*.lib)
+
+# PLAIN CONSTRAINTS
+# Every level and mode at every corner, with the port budgets' reference
+# registers resolved on the signed-off layout. Then the same timing with the
+# plain files, across the hierarchy for the top, at the checked corners.
+$(HANDOFF_WORK)/$(1)/sdc.stamp: FORCE
+	@$(STAMP) $$@ -s KIT=$(HANDOFF_KIT_$(1)) -s "ENV=$(HANDOFF_SDC_ENV_$(1))" -s LIMIT=$(HANDOFF_SDC_LIMIT_PS) \
+	    $(foreach folder,$(HANDOFF_SIGNOFF_$(1)),$(folder)/layout/final.v \
+	        $(foreach corner,SS TT FF,$(folder)/parasitics/$(corner).spef)) \
+	    $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),constraints/$(level).$(mode).sdc)) \
+	    $(foreach flat,$(HANDOFF_CHECK_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_FLAT_$(1))/$(mode)_$(flat).tsv)) \
+	    flow/handoff/timing_session.tcl flow/handoff/resolve_sdc.tcl flow/handoff/check_sdc.tcl \
+	    flow/handoff/compare_slacks.py
+
+$(HANDOFF_WORK)/$(1)/sdc/check.txt: $(HANDOFF_WORK)/$(1)/sdc.stamp
+	rm -rf $$(@D)
+	mkdir -p $$(@D)/logs
+	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in SS TT FF; do \
+	    $$(call handoff_session,flow/handoff/resolve_sdc.tcl,$$(@D)/logs/resolve_$$$$level.$$$$mode.$$$$corner.log, \
+	        $$(HANDOFF_TIMING_ENV_$(1)) $(HANDOFF_SDC_ENV_$(1)) LEVEL=$$$$level MODE=$$$$mode CORNER=$$$$corner \
+	        SDC=constraints/$$$$level.$$$$mode.sdc WORK=$$(@D)/work OUT=$$(@D)); \
+	done; done; done
+	for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CHECK_CORNERS); do \
+	    name=$$$$level.$$$$mode.$$$$corner; \
+	    $$(call handoff_session,flow/handoff/check_sdc.tcl,$$(@D)/logs/check_$$$$name.log, \
+	        $$(HANDOFF_TIMING_ENV_$(1)) LEVEL=$$$$level CORNER=$$$$corner WORK=$$(@D)/work SDC=$$(@D)/$$$$name.sdc \
+	        REFERENCE=$$(@D)/work/$$$$name.reference.tsv SLACKS=$$(@D)/work/$$$$name.plain.tsv); \
+	done; done; done
+	python3 flow/handoff/compare_slacks.py sdc --limit $(HANDOFF_SDC_LIMIT_PS) --report $$@.partial \
+	    $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+	        $(level).$(mode).$(corner)=$$(@D)/work/$(level).$(mode).$(corner).reference.tsv:$$(@D)/work/$(level).$(mode).$(corner).plain.tsv))) \
+	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+	        --flat udr_shim.$(mode).$(corner)=$(HANDOFF_FLAT_$(1))/$(mode)_$(corner).tsv))
+	mv $$@.partial $$@
+
+# BLOCK MODELS
+# Each model against its block, under the block's plain functional
+# constraints: the shard alone, and the top across the hierarchy.
+$(HANDOFF_WORK)/$(1)/models.stamp: FORCE
+	@$(STAMP) $$@ -s LIMIT=$(HANDOFF_MODEL_LIMIT_PS) -s "SKIP=$(HANDOFF_MODEL_SKIP)" \
+	    flow/handoff/timing_session.tcl flow/handoff/model_check.tcl flow/handoff/compare_slacks.py
+
+$(HANDOFF_WORK)/$(1)/models/check.txt: $(HANDOFF_WORK)/$(1)/models.stamp $(HANDOFF_WORK)/$(1)/sdc/check.txt \
+        $(foreach corner,ss ff,$(HANDOFF_WORK)/$(1)/shard/udr_shard_$(corner).lib $(HANDOFF_WORK)/$(1)/udr_shim_$(corner).lib)
+	rm -rf $$(@D)
+	mkdir -p $$(@D)/logs
+	for level in $(HANDOFF_LEVELS); do for corner in $(HANDOFF_CHECK_CORNERS); do for view in block model; do \
+	    case $$$$level in udr_shard) views=$(HANDOFF_WORK)/$(1)/shard;; *) views=$(HANDOFF_WORK)/$(1);; esac; \
+	    name=$$$$level.$$$$corner.$$$$view; \
+	    view_corner=$$$$(echo $$$$corner | tr A-Z a-z); \
+	    $$(call handoff_session,flow/handoff/model_check.tcl,$$(@D)/logs/$$$$name.log, \
+	        $$(HANDOFF_TIMING_ENV_$(1)) LEVEL=$$$$level CORNER=$$$$corner VIEW=$$$$view WORK=$$(@D)/work \
+	        MODEL=$$$$views/$$$${level}_$$$$view_corner.lib SDC=$(HANDOFF_WORK)/$(1)/sdc/$$$$level.func.$$$$corner.sdc \
+	        SLACKS=$$(@D)/work/$$$$name.tsv); \
+	done; done; done
+	python3 flow/handoff/compare_slacks.py model --limit $(HANDOFF_MODEL_LIMIT_PS) --report $$@.partial \
+	    $(addprefix --skip ,$(HANDOFF_MODEL_SKIP)) \
+	    $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+	        $(level).$(corner)=$$(@D)/work/$(level).$(corner).block.tsv:$$(@D)/work/$(level).$(corner).model.tsv))
+	mv $$@.partial $$@
 
 # ASSEMBLY
-handoff-$(1): $(HANDOFF_WORK)/$(1)/udr_shim.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/udr_shim_$(corner).lib)
+handoff-$(1): $(HANDOFF_WORK)/$(1)/udr_shim.lef \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/shard/udr_shard_$(corner).lib $(HANDOFF_WORK)/$(1)/udr_shim_$(corner).lib) \
+        $(HANDOFF_WORK)/$(1)/sdc/check.txt $(HANDOFF_WORK)/$(1)/models/check.txt
 	@echo "hand-off: assembling $(HANDOFF)/$(1)"
 	@python3 flow/handoff/assemble.py --out $(HANDOFF)/$(1) --work $(HANDOFF_WORK)/$(1) \
 	    --rules $(HANDOFF_KIT_$(1))/rcx_patterns.rules --flat $(HANDOFF_FLAT_$(1)) \
@@ -94,13 +201,16 @@ handoff-$(1): $(HANDOFF_WORK)/$(1)/udr_shim.lef $(foreach corner,$(HANDOFF_CORNE
 	    --judged $(lastword $(HANDOFF_SIGNOFF_$(1)))=$(HANDOFF_TOP_$(1))/udr_shim.def \
 	    --judged $(lastword $(HANDOFF_SIGNOFF_$(1)))=$(HANDOFF_TOP_$(1))/udr_shim.gds \
 	    --made "block/udr_shim.lef=write_abstract_lef on $(HANDOFF_TOP_$(1))/udr_shim.odb" \
-	    $(foreach corner,$(HANDOFF_CORNERS),--made "block/udr_shim_$(corner).lib=write_timing_model at $(call corner_name,$(corner)) on $(HANDOFF_TOP_$(1))/udr_shim.odb") \
+	    $(foreach corner,$(HANDOFF_CORNERS),--made "shard/udr_shard_$(corner).lib=flow/handoff/views.tcl at $(call corner_name,$(corner)) on $(HANDOFF_SHARD_$(1))/udr_shard.odb and $(firstword $(HANDOFF_SIGNOFF_$(1)))/parasitics") \
+	    $(foreach corner,$(HANDOFF_CORNERS),--made "block/udr_shim_$(corner).lib=flow/handoff/views.tcl at $(call corner_name,$(corner)) on $(HANDOFF_TOP_$(1))/udr_shim.odb and $(lastword $(HANDOFF_SIGNOFF_$(1)))/parasitics") \
+	    $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF, \
+	        --made "sdc/plain/$(level).$(mode).$(corner).sdc=flow/handoff/resolve_sdc.tcl at $(corner) on constraints/$(level).$(mode).sdc"))) \
 	    $(if $(HANDOFF_ALLOW_STALE),--allow-stale) \
 	    $(call handoff_files,$(1))
 endef
 
-$(foreach build,frozen eco,$(eval $(call handoff_build,$(build))))
+$(foreach build,frozen eco 900,$(eval $(call handoff_build,$(build))))
 
-.PHONY: handoff handoff-frozen handoff-eco
+.PHONY: handoff handoff-frozen handoff-eco handoff-900
 
-handoff: handoff-frozen handoff-eco
+handoff: handoff-frozen handoff-eco handoff-900

@@ -46,16 +46,9 @@ read_verilog $shard_netlist
 read_verilog $top_netlist
 link_design udr_shim
 
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
-# The shard's own constraints double the derate on its SRAM, which has only a
-# typical view; the flat run keeps that margin.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-
 # PARASITICS
+# Read ahead of the constraints, as sign-off reads them, so that the port
+# budgets take their reference register from the arrivals of the routed tree.
 read_spef $top_spef
 set shards [get_cells -hierarchical -filter "ref_name == udr_shard"]
 if {[llength $shards] == 0} {
@@ -65,6 +58,16 @@ if {[llength $shards] == 0} {
 foreach shard $shards {
     read_spef -path [get_full_name $shard] $shard_spef
 }
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# The shard's own constraints double the derate on its SRAM, which has only a
+# typical view; the flat run keeps that margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # REPORTS
 report_parasitic_annotation -report_unannotated > $out/${mode}_${corner}_annotation.rpt

@@ -29,4 +29,12 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_wire_estimates
 read_spef $eco/udr_shard.spef
-write_timing_model -library_name udr_shard_$view $eco/udr_shard_$view.lib
+
+# HOLD_ARCS=1 takes the hold arcs at data inputs from a model without the
+# input wires' delay, as the hand-off writes its models.
+if {[info exists ::env(HOLD_ARCS)] && $::env(HOLD_ARCS)} {
+    source [file join [file dirname [info script]] timing_model.tcl]
+    write_block_model udr_shard_$view $eco/udr_shard_$view.lib
+} else {
+    write_timing_model -library_name udr_shard_$view $eco/udr_shard_$view.lib
+}
