@@ -15,7 +15,10 @@ BUILD := build
 # environment. Every other build runs without it.
 unexport CLK_PERIOD_PS
 STAMPS := $(BUILD)/stamps
-SIGNOFF_RUN = signoff run -j $(THREADS)
+# Sign-off's parallel jobs don't change its figures, so they may differ from
+# the layout's pinned thread count.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS)
 
 # KIT
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
@@ -151,7 +154,11 @@ FROZEN_STEPS := \
 ECO_STEPS := \
     "$(SIGNOFF_RUN) signoff/udr_shard_eco.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shard-eco" \
     "$(SIGNOFF_RUN) signoff/udr_shim_eco.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shim-eco" \
-    "$(MAKE) targets-eco" "$(MAKE) handoff"
+    "$(MAKE) targets-eco"
+GRADE_STEPS := \
+    "$(SIGNOFF_RUN) signoff/udr_shard_900.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shard-900" \
+    "$(SIGNOFF_RUN) signoff/udr_shim_900.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shim-900" \
+    "$(MAKE) targets-grade" "$(MAKE) handoff"
 
 # $(call run_steps,STEPS)
 define run_steps
@@ -165,7 +172,8 @@ test $${#failed[@]} -eq 0
 endef
 
 # signoff-frozen stops at the stock-kit build. signoff goes on to the
-# kit-update ECO on the frozen final databases, its sign-off and the hand-off.
+# kit-update ECO on the frozen final databases, the 900 MHz grade on the ECO
+# build's databases, their sign-off and the hand-off of all three builds.
 signoff-frozen:
 	$(MAKE) gds-shard gds-top equiv-shard xcheck banned-cells scan-shift
 	$(call run_steps,$(FROZEN_STEPS))
@@ -173,4 +181,5 @@ signoff-frozen:
 signoff:
 	$(MAKE) gds-shard gds-top equiv-shard xcheck banned-cells scan-shift
 	$(MAKE) kit-update gds-eco eco-shard
-	$(call run_steps,$(FROZEN_STEPS) $(ECO_STEPS))
+	$(MAKE) gds-grade grade-shard
+	$(call run_steps,$(FROZEN_STEPS) $(ECO_STEPS) $(GRADE_STEPS))

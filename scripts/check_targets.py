@@ -168,7 +168,7 @@ def check_slvt(report, shard, top):
 # SHARD UTILIZATION
 # Cells, taps and SRAMs over the core, as the layout check counts them; fill
 # and decaps are left out.
-def check_utilization(report, shard, sizes):
+def check_utilization(report, shard, sizes, least):
     occupied = 0.0
     unknown = set()
     for component in shard["components"].values():
@@ -185,9 +185,11 @@ def check_utilization(report, shard, sizes):
     core = microns(shard, core_box(shard))
     area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * occupied / area
-    report.check(f"shard utilization {MIN_SHARD_UTILIZATION_PCT:.0f} to {MAX_SHARD_UTILIZATION_PCT:.0f}%",
-                 MIN_SHARD_UTILIZATION_PCT <= utilization <= MAX_SHARD_UTILIZATION_PCT,
-                 f"{utilization:.1f}% of {area:.0f} um2")
+    if least > 0:
+        name = f"shard utilization {least:.0f} to {MAX_SHARD_UTILIZATION_PCT:.0f}%"
+    else:
+        name = f"shard utilization at most {MAX_SHARD_UTILIZATION_PCT:.0f}%"
+    report.check(name, least <= utilization <= MAX_SHARD_UTILIZATION_PCT, f"{utilization:.1f}% of {area:.0f} um2")
 
 
 # CHANNELS
@@ -344,9 +346,38 @@ def check_flat(report, results, shard_report, top_report):
                              f"{slack:.3f} ns (top alone {own[0]:.3f} ns)")
 
 
+# POWER
+# Power at the typical corner on the bench's workload, from each level's
+# sign-off report. The top's figure holds its shards as macros. A faster
+# build may draw more power, but its cells may not take more energy for each
+# core cycle than those of the build it was made from. Macros are left out
+# of that bar, since their power is assumed.
+POWER_FIGURES = ("power_mw", "macro_power_mw", "leakage_power_mw", "clock_power_mw", "switching_power_mw",
+                 "internal_power_mw")
+
+
+def check_power(report, levels, period, base_period):
+    print(f"{'level':10} {'figure':20} {'build':>10} {'base':>10} {'ratio':>7}")
+    for level, path, base_path in levels:
+        figures = level_figures(path)
+        base = level_figures(base_path)
+        for key in POWER_FIGURES:
+            if key not in figures or key not in base:
+                fail(f"no figure {key} in {path if key not in figures else base_path}")
+            ratio = figures[key] / base[key] if base[key] else float("nan")
+            print(f"{level:10} {key:20} {figures[key]:10.3f} {base[key]:10.3f} {ratio:7.3f}")
+    for level, path, base_path in levels:
+        figures = level_figures(path)
+        base = level_figures(base_path)
+        energy = (figures["power_mw"] - figures["macro_power_mw"]) * period
+        base_energy = (base["power_mw"] - base["macro_power_mw"]) * base_period
+        report.check(f"{level} cells' energy for each core cycle, at most the base build's",
+                     energy <= base_energy, f"{energy / 1000.0:.2f} pJ against {base_energy / 1000.0:.2f} pJ")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("target", choices=["slvt", "utilization", "channels", "ir", "outline", "flat"])
+    parser.add_argument("target", choices=["slvt", "utilization", "channels", "ir", "outline", "flat", "power"])
     parser.add_argument("--shard-def")
     parser.add_argument("--top-def")
     parser.add_argument("--lef", action="append", default=[])
@@ -355,6 +386,11 @@ def main():
     parser.add_argument("--results", help="folder of the flat timing sessions")
     parser.add_argument("--record", help="the frozen outline file")
     parser.add_argument("--write", action="store_true", help="write the record instead of comparing")
+    parser.add_argument("--min-utilization", type=float, default=MIN_SHARD_UTILIZATION_PCT)
+    parser.add_argument("--base-shard-report", help="the shard report of the build compared against")
+    parser.add_argument("--base-top-report", help="the top report of the build compared against")
+    parser.add_argument("--period-ps", type=float)
+    parser.add_argument("--base-period-ps", type=float)
     args = parser.parse_args()
 
     report = Report()
@@ -364,11 +400,18 @@ def main():
     if args.target == "flat":
         check_flat(report, args.results, args.shard_report, args.top_report)
         report.finish()
+    if args.target == "power":
+        if not args.period_ps or not args.base_period_ps:
+            fail("power needs --period-ps and --base-period-ps")
+        check_power(report, [("udr_shard", args.shard_report, args.base_shard_report),
+                             ("udr_shim", args.top_report, args.base_top_report)],
+                    args.period_ps, args.base_period_ps)
+        report.finish()
 
     shard = read_def(args.shard_def)
     print(f"shard layout {args.shard_def}")
     if args.target == "utilization":
-        check_utilization(report, shard, read_sizes(args.lef))
+        check_utilization(report, shard, read_sizes(args.lef), args.min_utilization)
         report.finish()
 
     top = read_def(args.top_def)

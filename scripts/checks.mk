@@ -224,3 +224,81 @@ eco-changes:
 	    [print("%-14s %10d %10d" % (key, checks[0]["figures"][key]["value"], checks[1]["figures"][key]["value"])) \
 	        for key in keys]' \
 	    $(ECO_SHARD_SIGNOFF)/report.json $(ECO_TOP_SIGNOFF)/report.json
+
+# 900 MHZ GRADE
+# The same measurements on the grade's netlists, DEFs and sign-off folders,
+# with the core clock at the grade's period. The grade's utilization is held
+# only to the target, since the lower bound kept room for the kit update,
+# which the grade already has. Its power is held to the ECO build's energy
+# for each core cycle.
+GRADE_SHARD_DEF := $(SHARD_GRADE)/udr_shard.def
+GRADE_TOP_DEF := $(TOP_GRADE)/udr_shim.def
+GRADE_SHARD_NETLIST := $(SHARD_GRADE)/udr_shard.v
+GRADE_TOP_NETLIST := $(TOP_GRADE)/udr_shim.v
+GRADE_SHARD_SIGNOFF := $(BUILD)/signoff/udr_shard-900
+GRADE_TOP_SIGNOFF := $(BUILD)/signoff/udr_shim-900
+
+.PHONY: targets-grade scan-shift-grade banned-cells-grade target-slvt-grade target-utilization-grade \
+    target-channels-grade target-ir-grade flat-timing-grade frozen-outline-check-grade target-power-grade
+
+targets-grade:
+	status=0; \
+	for target in scan-shift-grade banned-cells-grade target-slvt-grade target-utilization-grade \
+	        target-channels-grade target-ir-grade flat-timing-grade frozen-outline-check-grade \
+	        target-power-grade; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+scan-shift-grade:
+	rm -rf $(CHECKS)/scan_shift-grade
+	python3 scripts/scan_shift.py --top udr_shard --netlist $(GRADE_SHARD_NETLIST) \
+	    --stitch-log $(SHARD_STITCH_LOG) --cell-models $(CELL_MODELS) --model $(SRAM_MODEL) \
+	    --out $(CHECKS)/scan_shift-grade/udr_shard >/dev/null
+	$(call run_scan_shift,$(CHECKS)/scan_shift-grade/udr_shard)
+	python3 scripts/scan_shift.py --top udr_shim --netlist $(GRADE_TOP_NETLIST) \
+	    --netlist $(GRADE_SHARD_NETLIST) --stitch-log $(TOP_STITCH_LOG) \
+	    --shard-stitch-log $(SHARD_STITCH_LOG) --cell-models $(CELL_MODELS) --model $(SRAM_MODEL) \
+	    --out $(CHECKS)/scan_shift-grade/udr_shim >/dev/null
+	$(call run_scan_shift,$(CHECKS)/scan_shift-grade/udr_shim)
+
+banned-cells-grade:
+	python3 scripts/banned_cells.py $(addprefix --lef ,$(ECO_KIT_LEFS)) --max 0 \
+	    $(GRADE_SHARD_NETLIST) $(GRADE_TOP_NETLIST)
+
+target-slvt-grade:
+	python3 scripts/check_targets.py slvt --shard-def $(GRADE_SHARD_DEF) --top-def $(GRADE_TOP_DEF)
+
+target-utilization-grade:
+	python3 scripts/check_targets.py utilization --min-utilization 0 --shard-def $(GRADE_SHARD_DEF) \
+	    $(addprefix --lef ,$(ECO_CELL_LEFS))
+
+target-channels-grade:
+	python3 scripts/check_targets.py channels --shard-def $(GRADE_SHARD_DEF) --top-def $(GRADE_TOP_DEF)
+
+target-ir-grade:
+	python3 scripts/check_targets.py ir --shard-report $(GRADE_SHARD_SIGNOFF)/report.json \
+	    --top-report $(GRADE_TOP_SIGNOFF)/report.json
+
+flat-timing-grade: SHARD_SIGNOFF := $(GRADE_SHARD_SIGNOFF)
+flat-timing-grade: TOP_SIGNOFF := $(GRADE_TOP_SIGNOFF)
+flat-timing-grade: PLATFORM_DIR := $(BUILD)/kit/asap7
+flat-timing-grade: export CLK_PERIOD_PS := $(GRADE_PERIOD_PS)
+flat-timing-grade:
+	rm -rf $(CHECKS)/flat_timing-grade
+	mkdir -p $(CHECKS)/flat_timing-grade
+	$(call run_flat_timing,$(CHECKS)/flat_timing-grade,func,SS)
+	$(call run_flat_timing,$(CHECKS)/flat_timing-grade,func,FF)
+	$(call run_flat_timing,$(CHECKS)/flat_timing-grade,shift,SS)
+	$(call run_flat_timing,$(CHECKS)/flat_timing-grade,shift,FF)
+	python3 scripts/check_targets.py flat --results $(CHECKS)/flat_timing-grade \
+	    --shard-report $(GRADE_SHARD_SIGNOFF)/report.json --top-report $(GRADE_TOP_SIGNOFF)/report.json
+
+frozen-outline-check-grade:
+	python3 scripts/check_targets.py outline --record $(FROZEN_OUTLINE) \
+	    --shard-def $(GRADE_SHARD_DEF) --top-def $(GRADE_TOP_DEF)
+
+target-power-grade:
+	python3 scripts/check_targets.py power --top-report $(GRADE_TOP_SIGNOFF)/report.json \
+	    --shard-report $(GRADE_SHARD_SIGNOFF)/report.json --base-top-report $(ECO_TOP_SIGNOFF)/report.json \
+	    --base-shard-report $(ECO_SHARD_SIGNOFF)/report.json --period-ps $(GRADE_PERIOD_PS) --base-period-ps 1176
