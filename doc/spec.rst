@@ -345,6 +345,42 @@ We read the drive rule per function and Vt flavour. A fractional drive is banned
 
 The bans apply to the R, L and SL libraries alike, 27 cell types in each. The frozen databases of both levels are then closed by ECO under the same limits, with the outlines and the shard pin positions unchanged. The ECO resizes or remaps banned instances to legal cells, and re-buffers the wire cycles first, because they are the most wire-bound paths. The two measured results are no banned instance at any level and unchanged outlines and shard pins.
 
+900 MHz grade
+-------------
+
+The grade is a faster part of the same block. It takes the ECO build's final databases of both levels, with the updated kit, outlines, ports, shard pins and pin order as released, and closes them with ``clk`` at 1111 ps in functional mode. ``pclk`` and the scan shift clocks stay at 10 ns. Every other limit is the same, and the functional constraints take the period from ``CLK_PERIOD_PS``.
+
+Budgets at 1111 ps
+~~~~~~~~~~~~~~~~~~
+
+=================================  ===========  ===========
+budget                             1176 ps      1111 ps
+=================================  ===========  ===========
+north ports, inside the block      671 ps       606 ps
+south ports, inside the block      551 ps       486 ps
+shard ports, the wire's 60%        706 ps       667 ps
+shard ports, the shard's 40%       470 ps       444 ps
+top scan ports, half the period    588 ps       556 ps
+resets and crossings, one period   1176 ps      1111 ps
+=================================  ===========  ===========
+
+The north and south budgets are the neighbours' fixed external delays (470 and 590 ps), so the whole cut in the period falls inside the block. The shard keeps the rule that gives the wire cycle to the centre column 60% of the period. ``rst_n`` stays at 32 cycles, which is 35.6 ns at 1111 ps against the 30 ns that the status crossing needs. The request-to-result bound stays 9 cycles, since the RTL is unchanged.
+
+Hold margins
+~~~~~~~~~~~~
+
+The frozen back ends repair hold with margins that we set before the blocks were routed. We measured them on the release databases (hold-measure), and the grade uses the derived values:
+
+* Shard, 5 ps in place of 25 ps. The 25 ps were meant to cover flat timing reading a shard's hold 4 to 6 ps worse than the shard alone. At all eight positions, in both modes and at SS and FF, flat and alone hold differ by at most 0.2 ps on register-to-register paths, because the top's clock path is common to launch and capture. The worst difference of any check inside a shard is 2.2 ps, at the first flop of a scan chain, which the block's ``scan_in`` feeds. Sign-off reads hold within 1 ps of the last repair's margin, so 5 ps leaves at least 1.8 ps flat.
+* Top ports, an outside hold of 25 ps at the north and south inputs and 10 ps at the outputs, in place of 60 and 70 ps, with the repair margin of 8 ps kept. The port budgets count from the mean clock arrival at the registers. Flat, that mean includes the shards' registers, which the clock reaches earlier than the top's own at SS. In the ECO build an input's hold slack flat falls by up to 20.6 ps at SS and rises by 4.9 ps at FF, and an output's moves the other way, so the inputs need 21 ps and the outputs 5 ps beyond the top alone. The outputs hold with 40 ps to spare without any delay cell.
+
+The 60 ps and 70 ps at the top came from flat timing that read hold 21 ps short on the outputs at FF (top-route-13) and 15 ps short on the inputs at SS (top-route-18). They went in at the clock-tree stage, where hold repair ran at the slow and fast corners together against the port reference after the tree, with a margin of 12 ps, and again at global route with 10 ps. Every north and south input therefore left the back end with about 73 ps of hold slack at FF in the frozen build and 78 ps in the ECO build, carried by three to four delay cells (up to 0.38 ns at SS) on the slowest setup paths of the top. The released builds keep them.
+
+Scan order
+~~~~~~~~~~
+
+Chains were stitched by place before the clock tree existed, so neighbours in a chain often hang on different leaves or clock gates, and the skew between them needs delay cells. In the grade each chain is ordered again inside its own flops. Flops of one clock net follow each other, and the chain moves on to a net that is clocked no later where one lies within 30 um. The first and last flop of every chain keep their places, so every chain keeps its ports, shard pins and length, and the scan shift run checks it again.
+
 Protocol models
 ---------------
 

@@ -61,3 +61,4 @@ endef
 HOLD_SIGNOFF := $(BUILD)/signoff
 $(eval $(call hold_build,eco,$(HOLD_SIGNOFF)/udr_shard-eco,$(HOLD_SIGNOFF)/udr_shim-eco,$(BUILD)/udr_shard/eco,$(BUILD)/kit/asap7,))
 $(eval $(call hold_build,frozen,$(HOLD_SIGNOFF)/udr_shard,$(HOLD_SIGNOFF)/udr_shim,$(BUILD)/udr_shard/final,$(FLOW_HOME)/platforms/asap7,))
+$(eval $(call hold_build,grade,$(HOLD_SIGNOFF)/udr_shard-900,$(HOLD_SIGNOFF)/udr_shim-900,$(BUILD)/udr_shard/grade900,$(BUILD)/kit/asap7,CLK_PERIOD_PS=1111))

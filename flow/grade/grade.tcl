@@ -2,14 +2,14 @@ source [file join [file dirname [info script]] .. eco eco.tcl]
 source [file join [file dirname [info script]] chains.tcl]
 
 # HOLD TARGETS
-# Derived in the specification, section "The 900 MHz grade". The shard
-# repairs to the difference that flat timing reads inside a shard, and the
-# top repairs its north and south ports against the outside hold that the
-# shards' registers add to the flat port reference.
-set shard_hold_target 12
+# Derived in the specification, section "900 MHz grade": flat timing reads
+# a shard's hold at most 2.2 ps worse than the shard alone, and the flat
+# port reference moves the top's input hold by up to 20.6 ps and its output
+# hold by up to 4.9 ps.
+set shard_hold_target 5
 set top_hold_target 8
-set port_input_hold 20
-set port_output_hold 20
+set port_input_hold 25
+set port_output_hold 10
 set setup_target 5 ;# ps, on wires extracted as sign-off extracts them
 
 proc grade_hold_target {} {
