@@ -133,6 +133,7 @@ ci:
 	for config in signoff/*.toml; do signoff validate $$config; done
 	$(SIGNOFF_RUN) signoff/udr_shard.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/udr_shard
 	$(SIGNOFF_RUN) signoff/udr_shim.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/udr_shim
+	$(SIGNOFF_RUN) signoff/udr_shim_900.toml --only lock,design,bench --out $(BUILD)/signoff-ci/udr_shim-900
 	$(MAKE) mutant-proofs
 	$(MAKE) place-shard
 	$(MAKE) equiv-shard
