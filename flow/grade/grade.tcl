@@ -49,11 +49,13 @@ proc read_grade_sdc {} {
 # go is tried one size down, which is kept where the slack stays at the
 # target. The freest cells go first, and each decision reads the slack
 # again, so that two cells of one chain are never both taken for the same
-# margin.
+# margin. Hold repair also put plain buffers on some paths (instances named
+# hold*), and those are judged the same way.
 proc hold_cell_names {} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match HB* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[string match HB* $master] || ([string match hold* [$inst getName]] && [string match BUF* $master])} {
             lappend names [$inst getName]
         }
     }
