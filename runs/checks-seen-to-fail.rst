@@ -206,3 +206,21 @@ Not checked
 * The shard floorplan check reads the working tree's settings, whose pin
   channel is now 15.5 um. On the release shard, which was built with 12 um,
   it gives ``FAIL  pin channels 15.5 um: 11.79 11.79``.
+
+900 MHz grade
+-------------
+
+The grade's chain reordering counts the chains and their flops and compares
+their ends before and after. In a session on the ECO shard, its ordering
+was made to drop the last flop of every segment, and the stage stopped with
+``scan: reordering left 8 chains of 2765 flops, from 4 of 2765``.
+
+The power target of the grade (``check_targets.py power``) was run with the
+ECO build's own reports as both build and base. With the grade's period
+given as 1111 ps it passed (3.30 against 3.49 pJ for the shard's cells);
+given as 1200 ps it failed both levels (``FAIL  udr_shard cells' energy for
+each core cycle, at most the base build's: 3.56 pJ against 3.49 pJ``) and
+exited with 1.
+
+The other grade targets call the same checks as the ECO build's, on the
+grade's files.
