@@ -96,6 +96,48 @@ its merge unit hangs small groups of flops on many clock gates, and the
 also weighed the clock gates' latencies could take more of its 343 link
 cells out; that was not tried.
 
+Hold cells and port paths, before and after
+-------------------------------------------
+
+``make hold-report-grade`` measured the grade as hold-measure measured the
+ECO build (the ECO figures below are from hold-measure). Hold cells are the
+delay cells and the buffers that hold repair placed:
+
+==========================  ===============  ===============  ===============  ===============
+figure                      shard ECO        shard grade      top ECO          top grade
+==========================  ===============  ===============  ===============  ===============
+hold cells (share)          3,912 (25.5%)    510 (4.3%)       2,316 (8.4%)     1,214 (4.6%)
+area (um2)                  249.5            34.9             159.3            82.0
+leakage TT (nW)             251              27               128              65
+leakage SS (nW)             3,466            367              1,750            896
+hold cells on scan links    2,227            49               not split        not split
+==========================  ===============  ===============  ===============  ===============
+
+Top port paths, func mode, top alone as sign-off times it, in ps. The ECO
+build is at 1176 ps and the grade at 1111 ps, so setup slack has 65 ps less
+period behind it in the grade:
+
+===========  ===========  ===========  ===========  ===========  ==================  ==================
+interface    FF hold ECO  FF hold      SS setup     SS setup     hold cells on the   same, grade
+                          grade        ECO          grade        worst setup, ECO
+===========  ===========  ===========  ===========  ===========  ==================  ==================
+north in     83.3         45.1         127.9        162.9        379.3               143.3
+north out    135.2        87.4         236.7        244.5        299.8               131.0
+south in     77.6         42.3         13.6         37.9         381.1               130.3
+south out    132.0        77.7         129.7        98.1         255.3               149.6
+===========  ===========  ===========  ===========  ===========  ==================  ==================
+
+Flat, the grade's port reference lies 22.4 ps earlier than the top's own at
+SS and 4.1 ps later at FF, inside the 25 ps and 10 ps that the top kept.
+Inside the shard, flat and alone hold differ by at most 0.2 ps on
+register-to-register paths, and no input port reads worse flat.
+
+The outputs still carry 130 to 150 ps of delay cells on their slowest setup
+paths, though they would hold with 48 ps to spare at FF without any. The
+trim judges each cell by the worst hold slack over every endpoint that it
+reaches, so some other endpoint behind those cells may need them, but why
+they stayed was not analysed.
+
 The first grade trimmed only the delay cells, and kept nine BUFx2 to BUFx4
 (260 ps at SS) that hold repair had strung on ``ack_key[12]`` into
 ``u_ack_skid.next_data[68]``, and others like them. The second, above,
