@@ -231,10 +231,12 @@ eco-changes:
 # only to the target, since the lower bound kept room for the kit update,
 # which the grade already has. Its power is held to the ECO build's energy
 # for each core cycle.
-GRADE_SHARD_DEF := $(SHARD_GRADE)/udr_shard.def
-GRADE_TOP_DEF := $(TOP_GRADE)/udr_shim.def
-GRADE_SHARD_NETLIST := $(SHARD_GRADE)/udr_shard.v
-GRADE_TOP_NETLIST := $(TOP_GRADE)/udr_shim.v
+# The grade's folders and period come from flow/grade.mk, which the Makefile
+# includes after this file, so these names expand when a recipe runs.
+GRADE_SHARD_DEF = $(SHARD_GRADE)/udr_shard.def
+GRADE_TOP_DEF = $(TOP_GRADE)/udr_shim.def
+GRADE_SHARD_NETLIST = $(SHARD_GRADE)/udr_shard.v
+GRADE_TOP_NETLIST = $(TOP_GRADE)/udr_shim.v
 GRADE_SHARD_SIGNOFF := $(BUILD)/signoff/udr_shard-900
 GRADE_TOP_SIGNOFF := $(BUILD)/signoff/udr_shim-900
 
@@ -283,7 +285,7 @@ target-ir-grade:
 flat-timing-grade: SHARD_SIGNOFF := $(GRADE_SHARD_SIGNOFF)
 flat-timing-grade: TOP_SIGNOFF := $(GRADE_TOP_SIGNOFF)
 flat-timing-grade: PLATFORM_DIR := $(BUILD)/kit/asap7
-flat-timing-grade: export CLK_PERIOD_PS := $(GRADE_PERIOD_PS)
+flat-timing-grade: export CLK_PERIOD_PS = $(GRADE_PERIOD_PS)
 flat-timing-grade:
 	rm -rf $(CHECKS)/flat_timing-grade
 	mkdir -p $(CHECKS)/flat_timing-grade
