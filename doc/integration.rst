@@ -3,7 +3,7 @@ Kolinsky-UDR reliability shim: integration notes
 
 The NIC carries one ``udr_shim`` per 400G port, two in all, and the two instances share nothing. Each is a hardened block of 918.0 x 183.6 um, fixed at RTL freeze, placed unrotated between the transport engine to the north and the receive pipeline to the south. It contains eight hardened ``udr_shard`` partitions of 98.064 x 155.52 um in one row and the top's own logic in a centre column and a west column. The port behaviour is given in the interface specification, and the floorplan and its derivation in the specification.
 
-The block comes in two builds with the same outline and pins. The frozen build is closed on the stock kit, and the ECO build takes the kit's late library update. The chip takes every view of one build together and never mixes files of the two.
+The block comes in three builds with the same outline and pins. The frozen build is closed on the stock kit, and the ECO build takes the kit's late library update. The 900 MHz grade is the ECO build closed again with ``clk`` at 1.111 ns. The chip takes every view of one build together and never mixes files of two builds.
 
 Pins
 ----
@@ -63,7 +63,7 @@ We time the block at the chip with its abstract and its timing model of each cor
 
 The delay arcs (clock to output) are nominal, so the chip derates them like any cell (``set_timing_derate -cell_delay``). The check arcs (setup, hold, minimum period and pulse width) already contain the block's own derates of 0.95 early and 1.05 late, so the chip must not derate them again and sets no ``-cell_check`` derate on the model instances. Each data input's pin capacitance includes the block's wire behind the pin, and the hold arcs at data inputs leave out the delay along that wire, so that hold at the block's inputs stays safe for any driver. Those hold arcs are pessimistic by up to that delay, at most 10.4 ps on the release-1.0 databases.
 
-* ``clk`` has a period of 1.176 ns and ``pclk`` 10 ns in functional mode, and both have 10 ns in shift mode. The two clocks are asynchronous, and the block constrains its own crossings between them.
+* ``clk`` has a period of 1.176 ns (1.111 ns in the 900 MHz grade) and ``pclk`` 10 ns in functional mode, and both have 10 ns in shift mode. The two clocks are asynchronous, and the block constrains its own crossings between them.
 * ``scan_en`` is held by case analysis, at 0 in functional mode and at 1 in shift mode, so no path from it is timed inside the block. The chip must switch it only while the clocks are stopped, or time it itself against the block's netlists and parasitics.
 * ``rst_n`` and ``presetn`` are asynchronous. The block bounds the wire from each reset port to its synchronizer by one core period and checks no hold on it. The chip only has to meet the minimum lengths above.
 * In functional mode the block takes a false path to every ``scan_out`` port. The timing model cannot carry an exception to a port, so its arcs to ``scan_out`` are timed as functional paths, and the chip repeats the false path.
@@ -133,13 +133,25 @@ The ECO build applies the kit update, which a script makes at build time from th
 * Wire capacitance on M1 to M7 is 12% higher, in the flow's layer RC and in the extraction rules. Its SPEF and timing models come from the updated rules.
 * The frozen databases of both levels are closed by ECO under the same limits. The netlists, GDS, SPEF, timing models and reports therefore all differ from the frozen build's.
 * The outlines, the block's ports and the shard pins are those of the frozen build, so the chip floorplan and the pins of the block's abstract do not change between the two.
+* In both builds the top's back end repaired hold on the north and south ports against 60 ps (inputs) and 70 ps (outputs) of outside hold, and each shard to 25 ps, several times what flat timing needs (run record hold-measure). Their north and south inputs therefore hold by 72 to 83 ps at FF and carry up to 0.38 ns of delay cells on their slowest setup paths, and a fifth of each shard is delay cells. The released layouts keep them; the 900 MHz grade takes them out.
+
+900 MHz grade
+-------------
+
+The grade is the ECO build's databases of both levels, with the updated kit, closed again with ``clk`` at 1.111 ns in functional mode (specification, section 900 MHz grade). It shares the ECO build's outline, block ports, shard outline, shard pins and pin order, so the chip floorplan and the abstract's pins do not change, and its hand-off lies under ``build/handoff/900``. It differs from the ECO build as follows.
+
+* The period. Every port keeps its external delay, so a north port leaves 606 ps inside the block and a south port 486 ps. The shard's ports keep 60% of the period for the wire to the centre column (667 ps), and the top's scan ports half the period (556 ps). The hand-off's constraints carry the period in place, and the source SDCs take it from ``CLK_PERIOD_PS=1111``.
+* Fewer delay cells. The grade's hold margins come from measurement (5 ps inside a shard, 25 and 10 ps of outside hold at the top's north and south inputs and outputs, in place of 25, 60 and 70 ps), so most delay cells are gone: 474 in each shard in place of 3,248, and 1,128 at the top in place of 2,159. The top's input ports keep their hold against the same budgets, with less to spare than in the ECO build.
+* Scan order. Every chain keeps its ports, shard pins and length, but its flops are ordered again so that flops on one clock net follow each other. The order is in the netlists, and a tester must take the chain contents from them, not from the ECO build.
+* Power, leakage and models. At TT on the bench's workload the block draws 211.2 mW against 205.6 mW in the ECO build (both with 3 mW assumed for each SRAM). The cells' share rises with the clock, but their energy for each core cycle falls by 1 to 2%, and leakage is unchanged within 0.5%. The grade's timing models are written like the ECO build's and pass the same model check (run record release-1.1).
+* Flavours: more SLVT cells on the paths that needed them (2.6% of the block's cells, against 2.1% in the ECO build).
 
 Sign-off status
 ---------------
 
-Both builds passed sign-off at both levels in release-1.0, one ``make signoff`` on a clean checkout of commit 7efd35f. Flat timing across the hierarchy, with the parasitics read ahead of the constraints as sign-off reads them, is met on the release-1.0 databases in the frozen build by 56 ps of setup at SS and 11 ps of hold at FF, and in the ECO build by 23 ps and 12 ps (run record handoff-sdc). The release-1.0 run itself read the constraints first and gave 43 ps of setup for the frozen build.
+All three builds passed sign-off at both levels in release-1.1, one ``make signoff`` on a clean checkout of commit 07bd416. Flat timing across the hierarchy, with the parasitics read ahead of the constraints as sign-off reads them, is met in the frozen build by 56 ps of setup at SS and 11 ps of hold at FF, in the ECO build by 23 ps and 12 ps, and in the 900 MHz grade at 1.111 ns by 6 ps and 10 ps. Release-1.0 read the constraints first and gave 43 ps of setup for the frozen build.
 
-The following are not covered by sign-off in either build.
+The following are not covered by sign-off in any build.
 
 * Sign-off's DRC ran on a sample of 10 um windows, 36 of the shard's 160 and 350 of the top's 1,748 in release-1.0.
 * The SRAMs have no layout and are taken as their LEF pins. Their timing model exists at the typical corner only, and the constraints derate it by 10% early and late at every corner.

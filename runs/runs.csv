@@ -104,3 +104,9 @@ grade900-measure,udr_shard,timing only (ECO build at 1111 ps),-25.5,-67.7,25.5,n
 grade900-measure,udr_shim,timing only (ECO build at 1111 ps),-51.4,-4995.0,12.2,not run,not run,4799.9,27627
 grade900-eco,udr_shard,timing only (grade),7.5,0.0,8.9,not run,not run,1967.1,11952
 grade900-eco,udr_shim,timing only (grade),6.4,0.0,10.1,not run,not run,4722.0,26519
+release-1.1,udr_shard,signoff,131.5,0.0,25.0,6,0,1961.0,14480
+release-1.1,udr_shim,signoff,25.7,0.0,10.6,0,0,4603.7,27245
+release-1.1,udr_shard,signoff (ECO),39.5,0.0,25.5,not run,0,2182.2,15361
+release-1.1,udr_shim,signoff (ECO),13.6,0.0,12.2,not run,0,4799.9,27627
+release-1.1,udr_shard,signoff (900 MHz grade),7.5,0.0,8.9,not run,0,1967.1,11952
+release-1.1,udr_shim,signoff (900 MHz grade),6.4,0.0,10.1,not run,0,4722.0,26519

@@ -16,6 +16,23 @@ udr_shard,setup_slack_ns,0.131494
 udr_shard,synth_cells,9774
 udr_shard,timed_endpoints,12686
 udr_shard,wire_length_um,145315
+udr_shard-900,bench_ack_rate_pct,100
+udr_shard-900,bench_send_latency_cycles,9
+udr_shard-900,bench_send_rate_pct,100
+udr_shard-900,bench_workload_end_ns,9781.2
+udr_shard-900,bench_workload_start_ns,885.2
+udr_shard-900,cell_area_um2,1967.06
+udr_shard-900,core_area_um2,15250.9
+udr_shard-900,die_area_um2,15250.9
+udr_shard-900,excepted_endpoints,0
+udr_shard-900,exceptions,2
+udr_shard-900,hold_slack_ns,0.00886
+udr_shard-900,period_ns,1.111
+udr_shard-900,power_mw,25.4033
+udr_shard-900,setup_slack_ns,0.007489
+udr_shard-900,synth_cells,9774
+udr_shard-900,timed_endpoints,12686
+udr_shard-900,wire_length_um,146926
 udr_shard-eco,bench_ack_rate_pct,100
 udr_shard-eco,bench_send_latency_cycles,9
 udr_shard-eco,bench_send_rate_pct,100
@@ -51,6 +68,24 @@ udr_shim,setup_slack_ns,0.025738
 udr_shim,synth_cells,18596
 udr_shim,timed_endpoints,33647
 udr_shim,wire_length_um,621013
+udr_shim-900,bench_ack_rate_pct,100
+udr_shim-900,bench_send_latency_cycles,9
+udr_shim-900,bench_send_rate_pct,100
+udr_shim-900,bench_workload_end_ns,9781.2
+udr_shim-900,bench_workload_start_ns,885.2
+udr_shim-900,cell_area_um2,4722.02
+udr_shim-900,core_area_um2,168545
+udr_shim-900,die_area_um2,168545
+udr_shim-900,excepted_endpoints,665
+udr_shim-900,exceptions,15
+udr_shim-900,hold_slack_ns,0.010079
+udr_shim-900,max_delays_ns,11.111
+udr_shim-900,period_ns,1.111
+udr_shim-900,power_mw,211.152
+udr_shim-900,setup_slack_ns,0.00642
+udr_shim-900,synth_cells,18596
+udr_shim-900,timed_endpoints,33647
+udr_shim-900,wire_length_um,633360
 udr_shim-eco,bench_ack_rate_pct,100
 udr_shim-eco,bench_send_latency_cycles,9
 udr_shim-eco,bench_send_rate_pct,100
