@@ -47,7 +47,8 @@ proc read_grade_sdc {} {
 # Every delay cell is judged at its output: a cell whose hold slack, less
 # its own early delay, still meets the target is taken out. One that can't
 # go is tried one size down, which is kept where the slack stays at the
-# target. The freest cells go first, and each decision reads the slack
+# target. Trying every smaller size left more delay cells after the repair,
+# not fewer. The freest cells go first, and each decision reads the slack
 # again, so that two cells of one chain are never both taken for the same
 # margin. Hold repair also put plain buffers on some paths (instances named
 # hold*), and those are judged the same way.
@@ -66,16 +67,23 @@ proc early_arrival {pin} {
     return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
 }
 
-proc smaller_hold_cell {master} {
-    if {![regexp {^HB(\d)xp67_ASAP7_75t_(\w+)$} $master -> size vt] || $size <= 1} {
-        return ""
+proc smaller_hold_cells {master} {
+    set cells {}
+    if {[regexp {^HB(\d)xp67_ASAP7_75t_(\w+)$} $master -> size vt]} {
+        for {set smaller 1} {$smaller < $size} {incr smaller} {
+            lappend cells HB${smaller}xp67_ASAP7_75t_$vt
+        }
     }
-    return HB[expr {$size - 1}]xp67_ASAP7_75t_$vt
+    return $cells
 }
 
 # A delay cell next to a port is also that port's buffer, which sign-off
-# asks for. It is never taken out, and the smallest one may become a plain
-# buffer of the same flavour.
+# asks for. It is never taken out. At the top a plain buffer of the same
+# flavour is tried in its place first, then every smaller delay cell,
+# because one size down at a time left up to 150 ps of delay cells on the
+# output paths that no hold check needed. The shard keeps one size down,
+# with a plain buffer after the smallest: the top is built on its port
+# timing, and trying the buffer first there saved no delay cell.
 proc at_port {inst} {
     foreach pin {A Y} {
         set net [[$inst findITerm $pin] getNet]
@@ -87,7 +95,7 @@ proc at_port {inst} {
 }
 
 proc port_buffer {master} {
-    if {![regexp {^HB1xp67_ASAP7_75t_(\w+)$} $master -> vt]} {
+    if {![regexp {^HB\dxp67_ASAP7_75t_(\w+)$} $master -> vt]} {
         return ""
     }
     return BUFx2_ASAP7_75t_$vt
@@ -101,6 +109,7 @@ proc trim_hold_cells {target} {
     }
     set removed 0
     set smaller 0
+    set buffers 0
     foreach entry [lsort -real -decreasing -index 0 $ranked] {
         set name [lindex $entry 1]
         set inst [$block findInst $name]
@@ -115,22 +124,36 @@ proc trim_hold_cells {target} {
             }
         }
         set master [[$inst getMaster] getName]
-        set next [smaller_hold_cell $master]
-        if {$next eq "" && [at_port $inst]} {
-            set next [port_buffer $master]
+        set choices [smaller_hold_cells $master]
+        if {[at_port $inst] && $::level eq "udr_shim"} {
+            set choices [concat [port_buffer $master] $choices]
+        } elseif {[llength $choices] > 0} {
+            set choices [lindex $choices end]
+        } elseif {[at_port $inst]} {
+            set choices [port_buffer $master]
         }
-        if {$next eq ""} {
-            continue
+        set kept $master
+        foreach next $choices {
+            replace_cell $inst $next
+            if {[get_property [get_pins $name/Y] slack_min] >= $target} {
+                set kept $next
+                break
+            }
         }
-        replace_cell $inst $next
-        if {[get_property [get_pins $name/Y] slack_min] >= $target} {
-            incr smaller
+        if {$kept eq $master} {
+            if {[llength $choices] > 0} {
+                replace_cell $inst $master
+            }
+        } elseif {[string match BUF* $kept]} {
+            incr buffers
         } else {
-            replace_cell $inst $master
+            incr smaller
         }
     }
-    puts "hold cells: [llength $ranked] before, $removed taken out, $smaller made smaller, [llength [hold_cell_names]] left"
+    set line "hold cells: [llength $ranked] before, $removed taken out, $smaller made smaller,\
+        $buffers made port buffers"
+    puts "$line, [llength [hold_cell_names]] left"
     set out [open $::work/changes.txt a]
-    puts $out "hold cells: [llength $ranked] before, $removed taken out, $smaller made smaller"
+    puts $out $line
     close $out
 }
