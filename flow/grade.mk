@@ -37,13 +37,14 @@ endef
 SHARD_GRADE_BASE := flow/shard/backend.tcl $(SHARD_SDC)
 $(eval $(call grade_stage,shard,$(SHARD_GRADE_WORK),$(SHARD_GRADE_ENV),1_trim,$(SHARD_ECO)/udr_shard.odb $(SHARD_ECO)/udr_shard.spef $(SHARD_GRADE_BASE)))
 $(eval $(call grade_stage,shard,$(SHARD_GRADE_WORK),$(SHARD_GRADE_ENV),2_repair,$(SHARD_GRADE_WORK)/1_trim.odb $(SHARD_GRADE_BASE)))
+$(eval $(call grade_stage,shard,$(SHARD_GRADE_WORK),$(SHARD_GRADE_ENV),3_spares,$(SHARD_GRADE_WORK)/2_repair.odb $(SHARD_GRADE_BASE)))
 
-$(STAMPS)/grade-shard-3_finish.stamp: $(SHARD_GRADE_WORK)/2_repair.odb $(SHARD_GRADE_BASE) flow/grade/finish.tcl \
+$(STAMPS)/grade-shard-4_finish.stamp: $(SHARD_GRADE_WORK)/3_spares.odb $(SHARD_GRADE_BASE) flow/grade/finish.tcl \
         $(GRADE_COMMON) $(ECO_KIT_FILES) FORCE
 	$(call stamp,-s PERIOD=$(GRADE_PERIOD_PS))
 
-$(SHARD_GRADE)/udr_shard.odb: $(STAMPS)/grade-shard-3_finish.stamp
-	$(call run_layout,$(SHARD_GRADE_WORK),flow/grade/finish.tcl,3_finish,$(SHARD_GRADE_ENV))
+$(SHARD_GRADE)/udr_shard.odb: $(STAMPS)/grade-shard-4_finish.stamp
+	$(call run_layout,$(SHARD_GRADE_WORK),flow/grade/finish.tcl,4_finish,$(SHARD_GRADE_ENV))
 
 $(SHARD_GRADE)/udr_shard.def $(SHARD_GRADE)/udr_shard.v $(SHARD_GRADE)/udr_shard.spef: $(SHARD_GRADE)/udr_shard.odb
 
@@ -73,13 +74,14 @@ $(SHARD_GRADE)/udr_shard.gds: $(STAMPS)/grade-shard-gds.stamp
 TOP_GRADE_BASE := flow/top/backend.tcl $(TOP_SDC) $(SHARD_GRADE_VIEWS) $(wildcard tools/hooks/*.tcl)
 $(eval $(call grade_stage,top,$(TOP_GRADE_WORK),$(TOP_GRADE_ENV),1_trim,$(TOP_ECO)/udr_shim.odb $(TOP_ECO)/udr_shim.spef $(TOP_GRADE_BASE)))
 $(eval $(call grade_stage,top,$(TOP_GRADE_WORK),$(TOP_GRADE_ENV),2_repair,$(TOP_GRADE_WORK)/1_trim.odb $(TOP_GRADE_BASE)))
+$(eval $(call grade_stage,top,$(TOP_GRADE_WORK),$(TOP_GRADE_ENV),3_spares,$(TOP_GRADE_WORK)/2_repair.odb $(TOP_GRADE_BASE)))
 
-$(STAMPS)/grade-top-3_finish.stamp: $(TOP_GRADE_WORK)/2_repair.odb $(TOP_GRADE_BASE) flow/grade/finish.tcl \
+$(STAMPS)/grade-top-4_finish.stamp: $(TOP_GRADE_WORK)/3_spares.odb $(TOP_GRADE_BASE) flow/grade/finish.tcl \
         $(GRADE_COMMON) $(ECO_KIT_FILES) FORCE
 	$(call stamp,-s PERIOD=$(GRADE_PERIOD_PS))
 
-$(TOP_GRADE)/udr_shim.odb: $(STAMPS)/grade-top-3_finish.stamp
-	$(call run_layout,$(TOP_GRADE_WORK),flow/grade/finish.tcl,3_finish,$(TOP_GRADE_ENV))
+$(TOP_GRADE)/udr_shim.odb: $(STAMPS)/grade-top-4_finish.stamp
+	$(call run_layout,$(TOP_GRADE_WORK),flow/grade/finish.tcl,4_finish,$(TOP_GRADE_ENV))
 
 $(TOP_GRADE)/udr_shim.def $(TOP_GRADE)/udr_shim.v $(TOP_GRADE)/udr_shim.spef: $(TOP_GRADE)/udr_shim.odb
 

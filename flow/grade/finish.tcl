@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] grade.tcl]
 
-load_eco $work/2_repair.odb
+load_eco $work/3_spares.odb
 set_eco_routing
 
 # FILL
