@@ -8,6 +8,7 @@ const
   RETRY_LIMIT : 1;
   QUIET_REINSERT : true;
   FRESH_FIRST : true;
+  LIMIT_OFF : false;              -- revision B at RETRY_LIMIT 15, never gives up
 
 -- TYPES
 
@@ -389,14 +390,17 @@ ruleset first : psn_t do
   end;
 end;
 
+-- With the limit off, an entry at the limit keeps its count and retransmits.
 rule "deadline passes"
   entry.valid & Window() != 0
 ==>
 begin
-  if entry.retry = RETRY_LIMIT then
+  if entry.retry = RETRY_LIMIT & !LIMIT_OFF then
     Invalidate();
   else
-    entry.retry := entry.retry + 1;
+    if entry.retry < RETRY_LIMIT then
+      entry.retry := entry.retry + 1;
+    end;
     SendData(entry.oldest, entry.oldest = entry.first);
   end;
 end;
