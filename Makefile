@@ -67,6 +67,8 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/grade.mk
 -include scripts/hold.mk
+-include eco/revision_b.mk
+-include flow/revb.mk
 
 SHARD_PLACED_DEF ?= $(BUILD)/udr_shard/place/udr_shard.def
 SHARD_PLACED_NETLIST ?= $(BUILD)/udr_shard/place/udr_shard.v
@@ -159,7 +161,7 @@ ECO_STEPS := \
 GRADE_STEPS := \
     "$(SIGNOFF_RUN) signoff/udr_shard_900.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shard-900" \
     "$(SIGNOFF_RUN) signoff/udr_shim_900.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shim-900" \
-    "$(MAKE) targets-grade" "$(MAKE) handoff"
+    "$(MAKE) targets-grade" "$(MAKE) hold-report-grade" "$(MAKE) handoff"
 
 # $(call run_steps,STEPS)
 define run_steps
