@@ -304,3 +304,26 @@ target-power-grade:
 	python3 scripts/check_targets.py power --top-report $(GRADE_TOP_SIGNOFF)/report.json \
 	    --shard-report $(GRADE_SHARD_SIGNOFF)/report.json --base-top-report $(ECO_TOP_SIGNOFF)/report.json \
 	    --base-shard-report $(ECO_SHARD_SIGNOFF)/report.json --period-ps $(GRADE_PERIOD_PS) --base-period-ps 1176
+
+# REVISION B
+# The grade's measurements again on revision B's netlists, DEFs and sign-off
+# folders, each into a folder of its own, then the masks that the change
+# costs and the spare cells that it used.
+REVB_SHARD_SIGNOFF := $(BUILD)/signoff/udr_shard-900b
+REVB_TOP_SIGNOFF := $(BUILD)/signoff/udr_shim-900b
+
+.PHONY: targets-revb
+
+targets-revb:
+	status=0; \
+	for target in scan-shift-grade banned-cells-grade target-slvt-grade target-utilization-grade \
+	        target-channels-grade target-ir-grade flat-timing-grade frozen-outline-check-grade \
+	        target-power-grade; do \
+	    $(MAKE) --no-print-directory $$target SHARD_GRADE=$(SHARD_REVB) TOP_GRADE=$(TOP_REVB) \
+	        GRADE_SHARD_SIGNOFF=$(REVB_SHARD_SIGNOFF) GRADE_TOP_SIGNOFF=$(REVB_TOP_SIGNOFF) \
+	        CHECKS=$(CHECKS)/revb || status=1; \
+	done; \
+	for target in spares-report-revb masks-revb; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
