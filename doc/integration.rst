@@ -59,7 +59,12 @@ The south budgets are larger because that neighbour sits across a channel. Hold 
 Constraints at the chip level
 -----------------------------
 
-We time the block at the chip with its abstract and its timing model of each corner (SS for setup, SS and FF for hold). The models are written in functional mode, one corner a session, on sign-off's SPEF, from the block's functional constraints without their driving cells. The hand-off times each model against its block under the same plain constraints and fails where a model is more than 5 ps optimistic (run record model-check).
+We time the block at the chip with its abstract and its timing model of each corner (SS for setup, SS and FF for hold). The models are written in functional mode, one corner a session, on sign-off's SPEF, from the block's functional constraints without their driving cells. The hand-off times every model at its own corner (SS, TT and FF) against its block under the same plain constraints, and fails where a model is more than 5 ps optimistic (run record model-check).
+
+Two cases fall outside that limit.
+
+* The shard models in ``shard/top_signoff`` are the record of what the top was built and signed off with. They are inputs of the top's sign-off and can't be written again, so the model check times them and reports their optimism without failing on it. Those of the frozen build were timed on the layout's own extraction instead of sign-off's SPEF and are up to 5.3 ps (setup) and 11.6 ps (hold) optimistic at SS. Timing with shard models at the chip must use ``shard/udr_shard_*.lib``.
+* Shift mode has no model, because the hand-off writes none. The chip times shift from the netlists, the SPEF and the plain shift constraints.
 
 The delay arcs (clock to output) are nominal, so the chip derates them like any cell (``set_timing_derate -cell_delay``). The check arcs (setup, hold, minimum period and pulse width) already contain the block's own derates of 0.95 early and 1.05 late, so the chip must not derate them again and sets no ``-cell_check`` derate on the model instances. Each data input's pin capacitance includes the block's wire behind the pin, and the hold arcs at data inputs leave out the delay along that wire, so that hold at the block's inputs stays safe for any driver. Those hold arcs are pessimistic by up to that delay, at most 10.4 ps on the release-1.0 databases.
 
@@ -93,6 +98,27 @@ Scan
 
 The ``clk`` chains hold 916 to 918 flops and chain 32 holds 217 (top-route-21), so one load takes 918 shift cycles, about 9.2 us.
 
+The chain contents come with each build's hand-off, in ``scan/udr_shard.chains`` and ``scan/udr_shim.chains``. Both are written from that build's final netlists, and the chip's patterns must use the files of the build that they test. Each file is plain text with one record a line and its fields separated by spaces.
+
+=================================================== ==========================================================================
+line                                                content
+=================================================== ==========================================================================
+``design LEVEL``                                    first line, ``udr_shard`` or ``udr_shim``
+``netlist FILE SHA256``                             a netlist that the file was written from, with its checksum
+``chain N scan_in[N] scan_out[N] CLOCK LENGTH``     start of chain N, shifted by CLOCK, with LENGTH flops
+``segment FIRST LAST INSTANCE MODULE IN OUT``       positions FIRST to LAST lie in shard INSTANCE, between its pins IN and OUT
+``POSITION INSTANCE CELL LINK STATE CELLS``         one flop, in shift order
+``out LINK CELLS``                                  the path from the last flop to ``scan_out[N]``
+``end``                                             end of the chain
+``unchained INSTANCE CELL``                         a flop on no chain
+=================================================== ==========================================================================
+
+Position 1 is the flop nearest ``scan_in[N]``, so after a load of LENGTH shift cycles the flop at position P holds bit LENGTH - P + 1 of the load, counted from the first bit shifted in. LINK is ``-`` where the path into the flop's SI inverts the stored value of the flop before it (for position 1, the bit at ``scan_in[N]``), and ``+`` where it does not. STATE is ``-`` where the flop stores the complement of the bit that entered at ``scan_in[N]``, which follows from the links up to it. The scan flops (``SDFHx1``, ``SDFHx2``) drive only QN, so every link after a flop inverts unless an odd number of inverters lies on it, and the states alternate along a chain. CELLS names the buffers, inverters and lock-up latches on the path in shift order, each as INSTANCE:CELL. No chain holds a lock-up latch, and the few inverters on the top's chains come in pairs.
+
+The top's file lists every flop of each chain, the shard's flops under their full hierarchical name with ``/`` as the separator (``g_shard[3].u_shard/in_ack_psn[11]$_DFF_P_``). Each position of a chip-level chain is therefore explicit, and a failing shift cycle maps to one flop without adding offsets. Its ``segment`` lines show which positions lie in which shard, and those positions hold the same flops in the same order as the shard's chain in ``udr_shard.chains``. The netlists that it lists are those of the hand-off.
+
+The hand-off checks each file against its netlists in the netlist simulation. A pseudo-random stream is shifted into every chain, and once the chain is full every listed flop is read by its instance name on 32 successive cycles and must hold the bit that its position and STATE give. The stream at each ``scan_out`` is compared as well. The hand-off stops where a chain can't be traced (a cell other than a buffer, inverter or lock-up latch on a path, a tied or undriven net, a loop, or a chain that ends on another pin) and where any read is wrong. ``make chain-files`` writes and checks the files of every build without the rest of the hand-off.
+
 Hand-off
 --------
 
@@ -106,7 +132,7 @@ file                                         content
 ``netlist/udr_shard.v``, ``udr_shim.v``      gate-level netlists with the scan chains, without fillers and taps
 ``shard/udr_shard.lef``                      shard abstract that the top was built with
 ``shard/udr_shard_{ss,tt,ff}.lib``           shard timing models on sign-off's SPEF, one corner a session
-``shard/top_signoff/udr_shard_*.lib``        the shard models that the top was built and signed off with
+``shard/top_signoff/udr_shard_*.lib``        the shard models that the top was built and signed off with, a record only
 ``block/udr_shim.lef``                       block abstract, from the routed top database
 ``block/udr_shim_{ss,tt,ff}.lib``            block timing models in functional mode on sign-off's SPEF, each with the shipped shard model of its corner
 ``spef/udr_shard_{SS,TT,FF}.spef``           sign-off's extraction of the shard
@@ -118,7 +144,9 @@ file                                         content
 ``reports/LEVEL/ir/``                        sign-off's voltage and current maps and logs for VDD and VSS
 ``reports/flat_timing/``                     flat timing across the hierarchy at SS and FF in both modes
 ``reports/sdc_check.txt``                    the plain constraints timed against the source SDCs
-``reports/model_check.txt``                  each block model timed against its block, SS and FF
+``reports/model_check.txt``                  every timing model timed against its block at its own corner
+``scan/udr_{shard,shim}.chains``             scan chains of both levels, flop by flop (section Scan)
+``reports/chain_check.txt``                  the chain files read back by instance name in the netlist simulation
 ``MANIFEST``                                 every file with its source
 ============================================ ============================================================================
 
@@ -142,7 +170,7 @@ The grade is the ECO build's databases of both levels, with the updated kit, clo
 
 * The period. Every port keeps its external delay, so a north port leaves 606 ps inside the block and a south port 486 ps. The shard's ports keep 60% of the period for the wire to the centre column (667 ps), and the top's scan ports half the period (556 ps). The hand-off's constraints carry the period in place, and the source SDCs take it from ``CLK_PERIOD_PS=1111``.
 * Fewer delay cells. The grade's hold margins come from measurement (5 ps inside a shard, 25 and 10 ps of outside hold at the top's north and south inputs and outputs, in place of 25, 60 and 70 ps), so most delay cells are gone: 474 in each shard in place of 3,248, and 1,128 at the top in place of 2,159. The top's input ports keep their hold against the same budgets, with less to spare than in the ECO build.
-* Scan order. Every chain keeps its ports, shard pins and length, but its flops are ordered again so that flops on one clock net follow each other. The order is in the netlists, and a tester must take the chain contents from them, not from the ECO build.
+* Scan order. Every chain keeps its ports, shard pins and length, but its flops are ordered again so that flops on one clock net follow each other. A tester must therefore load the chain files of the grade's own hand-off, not those of the ECO build.
 * Power, leakage and models. At TT on the bench's workload the block draws 211.2 mW against 205.6 mW in the ECO build (both with 3 mW assumed for each SRAM). The cells' share rises with the clock, but their energy for each core cycle falls by 1 to 2%, and leakage is unchanged within 0.5%. The grade's timing models are written like the ECO build's and pass the same model check (run record release-1.1).
 * Flavours: more SLVT cells on the paths that needed them (2.6% of the block's cells, against 2.1% in the ECO build).
 
@@ -157,6 +185,6 @@ The following are not covered by sign-off in any build.
 * The SRAMs have no layout and are taken as their LEF pins. Their timing model exists at the typical corner only, and the constraints derate it by 10% early and late at every corner.
 * Power and IR drop rest on the assumed 3 mW per SRAM, so they are estimates.
 * The kit's technology LEF has no antenna rules, so no antenna check was run.
-* The block's abstract and the timing models of both levels are written by the hand-off and are not judged by sign-off, which times the top from the shard models in ``shard/top_signoff`` and its own layout. The hand-off's own model check covers the timing models at SS and FF.
+* The block's abstract and the timing models of both levels are written by the hand-off and are not judged by sign-off, which times the top from the shard models in ``shard/top_signoff`` and its own layout. The hand-off's own model check covers every timing model that it ships at the model's corner, SS, TT and FF, and holds all but the record in ``shard/top_signoff`` to its limit.
 * The interface paths to the neighbours are checked only against the budgets above. The chip closes them with its own clock tree.
 

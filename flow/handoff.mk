@@ -49,6 +49,8 @@ HANDOFF_MODEL_LIMIT_PS := 5
 # maximum delay that ignores clock latency, which no setup arc of a model can
 # carry, so those two ports are left out of the model check.
 HANDOFF_MODEL_SKIP := udr_shim:rst_n udr_shim:presetn
+# Each model is checked at its own corner, TT included.
+HANDOFF_MODEL_CORNERS := $(call corner_name,$(HANDOFF_CORNERS))
 
 # $(call handoff_spef_files,LEVEL,SIGN-OFF FOLDER)
 handoff_spef_files = $(foreach corner,SS TT FF,spef/$(1)_$(corner).spef=$(2)/parasitics/$(corner).spef)
@@ -65,6 +67,23 @@ handoff_signoff_files = \
 handoff_flat_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF, \
     $(foreach suffix,.log .tsv _setup.rpt _hold.rpt _annotation.rpt, \
         reports/flat_timing/$(mode)_$(corner)$(suffix)=$(1)/$(mode)_$(corner)$(suffix))))
+
+# $(call handoff_models,BUILD): the timing models written for the chip, and
+# $(call handoff_record_models,BUILD): the shard models that the top was
+# built and signed off with, each as LEVEL.CORNER[.top_signoff]=LIBERTY.
+handoff_models = $(foreach corner,$(HANDOFF_CORNERS), \
+    udr_shard.$(call corner_name,$(corner))=$(HANDOFF_WORK)/$(1)/shard/udr_shard_$(corner).lib \
+    udr_shim.$(call corner_name,$(corner))=$(HANDOFF_WORK)/$(1)/udr_shim_$(corner).lib)
+handoff_record_models = $(foreach corner,$(HANDOFF_CORNERS), \
+    udr_shard.$(call corner_name,$(corner)).top_signoff=$(HANDOFF_SHARD_$(1))/udr_shard_$(corner).lib)
+
+# $(call handoff_sources,LABEL=FILE...)
+handoff_sources = $(foreach entry,$(1),$(lastword $(subst =, ,$(entry))))
+
+# $(call handoff_unchecked,BUILD): shipped Liberty files that no model check
+# reads, which fails the check
+handoff_unchecked = $(strip $(filter-out $(call handoff_sources,$(call handoff_models,$(1)) \
+    $(call handoff_record_models,$(1))),$(call handoff_sources,$(filter %.lib,$(call handoff_files,$(1))))))
 
 # $(call handoff_files,BUILD)
 handoff_files = \
@@ -86,7 +105,9 @@ handoff_files = \
     $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF, \
         sdc/plain/$(level).$(mode).$(corner).sdc=$(HANDOFF_WORK)/$(1)/sdc/$(level).$(mode).$(corner).sdc))) \
     reports/sdc_check.txt=$(HANDOFF_WORK)/$(1)/sdc/check.txt \
-    reports/model_check.txt=$(HANDOFF_WORK)/$(1)/models/check.txt
+    reports/model_check.txt=$(HANDOFF_WORK)/$(1)/models/check.txt \
+    $(foreach level,$(HANDOFF_LEVELS),scan/$(level).chains=$(HANDOFF_WORK)/$(1)/scan/$(level).chains) \
+    reports/chain_check.txt=$(HANDOFF_WORK)/$(1)/scan/check.txt
 
 # $(call handoff_session,SCRIPT,LOG,ENVIRONMENT): one timing session.
 handoff_session = env $(3) $(PNR) -threads $(THREADS) -exit $(1) >$(2) 2>&1 || { tail -20 $(2); exit 1; }
@@ -163,29 +184,39 @@ $(HANDOFF_WORK)/$(1)/sdc/check.txt: $(HANDOFF_WORK)/$(1)/sdc.stamp
 	mv $$@.partial $$@
 
 # BLOCK MODELS
-# Each model against its block, under the block's plain functional
-# constraints: the shard alone, and the top across the hierarchy.
+# Every timing model that the hand-off ships is timed at its own corner
+# against its block, under the block's plain functional constraints: the
+# shard alone, and the top across the hierarchy. The shard models of the
+# top's sign-off are that run's record and can't be written again, so what
+# they have over the limit is reported and not judged.
 $(HANDOFF_WORK)/$(1)/models.stamp: FORCE
 	@$(STAMP) $$@ -s LIMIT=$(HANDOFF_MODEL_LIMIT_PS) -s "SKIP=$(HANDOFF_MODEL_SKIP)" \
+	    -s "CORNERS=$(HANDOFF_MODEL_CORNERS)" $(call handoff_sources,$(call handoff_record_models,$(1))) \
 	    flow/handoff/timing_session.tcl flow/handoff/model_check.tcl flow/handoff/compare_slacks.py
 
 $(HANDOFF_WORK)/$(1)/models/check.txt: $(HANDOFF_WORK)/$(1)/models.stamp $(HANDOFF_WORK)/$(1)/sdc/check.txt \
-        $(foreach corner,ss ff,$(HANDOFF_WORK)/$(1)/shard/udr_shard_$(corner).lib $(HANDOFF_WORK)/$(1)/udr_shim_$(corner).lib)
+        $(call handoff_sources,$(call handoff_models,$(1)))
+	@test -z "$(call handoff_unchecked,$(1))" || { echo "model check: no check for $(call handoff_unchecked,$(1))"; exit 1; }
 	rm -rf $$(@D)
 	mkdir -p $$(@D)/logs
-	for level in $(HANDOFF_LEVELS); do for corner in $(HANDOFF_CHECK_CORNERS); do for view in block model; do \
-	    case $$$$level in udr_shard) views=$(HANDOFF_WORK)/$(1)/shard;; *) views=$(HANDOFF_WORK)/$(1);; esac; \
-	    name=$$$$level.$$$$corner.$$$$view; \
-	    view_corner=$$$$(echo $$$$corner | tr A-Z a-z); \
-	    $$(call handoff_session,flow/handoff/model_check.tcl,$$(@D)/logs/$$$$name.log, \
-	        $$(HANDOFF_TIMING_ENV_$(1)) LEVEL=$$$$level CORNER=$$$$corner VIEW=$$$$view WORK=$$(@D)/work \
-	        MODEL=$$$$views/$$$${level}_$$$$view_corner.lib SDC=$(HANDOFF_WORK)/$(1)/sdc/$$$$level.func.$$$$corner.sdc \
-	        SLACKS=$$(@D)/work/$$$$name.tsv); \
-	done; done; done
+	for level in $(HANDOFF_LEVELS); do for corner in $(HANDOFF_MODEL_CORNERS); do \
+	    name=$$$$level.$$$$corner; \
+	    $$(call handoff_session,flow/handoff/model_check.tcl,$$(@D)/logs/$$$$name.block.log, \
+	        $$(HANDOFF_TIMING_ENV_$(1)) LEVEL=$$$$level CORNER=$$$$corner VIEW=block WORK=$$(@D)/work \
+	        SDC=$(HANDOFF_WORK)/$(1)/sdc/$$$$level.func.$$$$corner.sdc SLACKS=$$(@D)/work/$$$$name.block.tsv); \
+	done; done
+	for model in $(call handoff_models,$(1)) $(call handoff_record_models,$(1)); do \
+	    name=$$$${model%%=*}; level=$$$${name%%.*}; corner=$$$$(echo $$$$name | cut -d. -f2); \
+	    $$(call handoff_session,flow/handoff/model_check.tcl,$$(@D)/logs/$$$$name.model.log, \
+	        $$(HANDOFF_TIMING_ENV_$(1)) LEVEL=$$$$level CORNER=$$$$corner VIEW=model MODEL=$$$${model#*=} \
+	        WORK=$$(@D)/work SDC=$(HANDOFF_WORK)/$(1)/sdc/$$$$level.func.$$$$corner.sdc \
+	        SLACKS=$$(@D)/work/$$$$name.model.tsv); \
+	done
 	python3 flow/handoff/compare_slacks.py model --limit $(HANDOFF_MODEL_LIMIT_PS) --report $$@.partial \
 	    $(addprefix --skip ,$(HANDOFF_MODEL_SKIP)) \
-	    $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
-	        $(level).$(corner)=$$(@D)/work/$(level).$(corner).block.tsv:$$(@D)/work/$(level).$(corner).model.tsv))
+	    $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_MODEL_CORNERS), \
+	        $(level).$(corner)=$$(@D)/work/$(level).$(corner).block.tsv:$$(@D)/work/$(level).$(corner).model.tsv)) \
+	    $(foreach corner,$(HANDOFF_MODEL_CORNERS),--record udr_shard.$(corner).top_signoff=$$(@D)/work/udr_shard.$(corner).block.tsv:$$(@D)/work/udr_shard.$(corner).top_signoff.model.tsv)
 	mv $$@.partial $$@
 
 # ASSEMBLY
@@ -201,6 +232,8 @@ handoff-$(1): $(HANDOFF_WORK)/$(1)/udr_shim.lef \
 	    --judged $(lastword $(HANDOFF_SIGNOFF_$(1)))=$(HANDOFF_TOP_$(1))/udr_shim.def \
 	    --judged $(lastword $(HANDOFF_SIGNOFF_$(1)))=$(HANDOFF_TOP_$(1))/udr_shim.gds \
 	    --made "block/udr_shim.lef=write_abstract_lef on $(HANDOFF_TOP_$(1))/udr_shim.odb" \
+	    --made "scan/udr_shard.chains=scripts/scan_chains.py on $(HANDOFF_SHARD_$(1))/udr_shard.v" \
+	    --made "scan/udr_shim.chains=scripts/scan_chains.py on $(HANDOFF_TOP_$(1))/udr_shim.v and $(HANDOFF_SHARD_$(1))/udr_shard.v" \
 	    $(foreach corner,$(HANDOFF_CORNERS),--made "shard/udr_shard_$(corner).lib=flow/handoff/views.tcl at $(call corner_name,$(corner)) on $(HANDOFF_SHARD_$(1))/udr_shard.odb and $(firstword $(HANDOFF_SIGNOFF_$(1)))/parasitics") \
 	    $(foreach corner,$(HANDOFF_CORNERS),--made "block/udr_shim_$(corner).lib=flow/handoff/views.tcl at $(call corner_name,$(corner)) on $(HANDOFF_TOP_$(1))/udr_shim.odb and $(lastword $(HANDOFF_SIGNOFF_$(1)))/parasitics") \
 	    $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF, \
@@ -214,3 +247,82 @@ $(foreach build,frozen eco 900,$(eval $(call handoff_build,$(build))))
 .PHONY: handoff handoff-frozen handoff-eco handoff-900
 
 handoff: handoff-frozen handoff-eco handoff-900
+
+# SCAN CHAINS
+# Every chain of a build, flop by flop, written from the build's final
+# netlists and read back by name in the netlist simulation before the
+# hand-off takes it. Each entry is NAME:FOLDER, the build's hand-off name and
+# its folder under build/udr_shard and build/udr_shim.
+CHAIN_BUILDS := frozen:final eco:eco 900:grade900
+CHAIN_INPUTS := scripts/scan_chains.py scripts/scan_shift.py tools/checks.mk $(SRAM_MODEL)
+
+# $(call chain_build,NAME,FOLDER)
+define chain_build
+CHAIN_SHARD_$(1) := $(BUILD)/udr_shard/$(2)/udr_shard.v
+CHAIN_TOP_$(1) := $(BUILD)/udr_shim/$(2)/udr_shim.v
+
+$(HANDOFF_WORK)/$(1)/scan.stamp: FORCE
+	@$(STAMP) $$@ -s MODELS=$(CELL_MODELS) $(BUILD)/udr_shard/$(2)/udr_shard.v $(BUILD)/udr_shim/$(2)/udr_shim.v \
+	    $(CHAIN_INPUTS)
+
+$(HANDOFF_WORK)/$(1)/scan/check.txt: $(HANDOFF_WORK)/$(1)/scan.stamp
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	python3 scripts/scan_chains.py --top udr_shard --netlist $$(CHAIN_SHARD_$(1)) \
+	    --cell-models $(CELL_MODELS) --model $(SRAM_MODEL) --out $$(@D)/udr_shard.chains | tee $$@.partial
+	python3 scripts/scan_chains.py --top udr_shim --netlist $$(CHAIN_TOP_$(1)) --netlist $$(CHAIN_SHARD_$(1)) \
+	    --cell-models $(CELL_MODELS) --model $(SRAM_MODEL) --out $$(@D)/udr_shim.chains | tee -a $$@.partial
+	$(MAKE) --no-print-directory chain-check CHAIN_TOP=udr_shard CHAIN_NETLISTS="$$(CHAIN_SHARD_$(1))" \
+	    CHAIN_FILE=$$(@D)/udr_shard.chains CHAIN_OUT=$$(@D)/sim/udr_shard
+	$(MAKE) --no-print-directory chain-check CHAIN_TOP=udr_shim CHAIN_NETLISTS="$$(CHAIN_TOP_$(1)) $$(CHAIN_SHARD_$(1))" \
+	    CHAIN_FILE=$$(@D)/udr_shim.chains CHAIN_OUT=$$(@D)/sim/udr_shim
+	for level in udr_shard udr_shim; do sed -n "s/^SCAN SHIFT PASS/$$$$level: &/p" $$(@D)/sim/$$$$level/sim.log; done \
+	    >>$$@.partial
+	mv $$@.partial $$@
+
+chain-files-$(1): $(HANDOFF_WORK)/$(1)/scan/check.txt
+
+handoff-$(1): $(HANDOFF_WORK)/$(1)/scan/check.txt
+endef
+
+$(foreach entry,$(CHAIN_BUILDS),$(eval $(call chain_build,$(firstword $(subst :, ,$(entry))),$(lastword $(subst :, ,$(entry))))))
+
+.PHONY: chain-files chain-check chain-check-bad $(foreach entry,$(CHAIN_BUILDS),chain-files-$(firstword $(subst :, ,$(entry))))
+
+chain-files: $(foreach entry,$(CHAIN_BUILDS),chain-files-$(firstword $(subst :, ,$(entry))))
+
+# One chain file against its netlists: CHAIN_TOP, CHAIN_NETLISTS (the
+# level's own first), CHAIN_FILE and CHAIN_OUT.
+chain-check:
+	python3 scripts/scan_shift.py --top $(CHAIN_TOP) $(addprefix --netlist ,$(CHAIN_NETLISTS)) \
+	    --chain-file $(CHAIN_FILE) --cell-models $(CELL_MODELS) --model $(SRAM_MODEL) --out $(CHAIN_OUT) >/dev/null
+	$(call run_scan_shift,$(CHAIN_OUT))
+
+# SWAPPED FLOPS
+# A copy of a shard chain file in which two flops of one chain trade names
+# must fail the check on reading those two flops, so this target passes only
+# when the check fails that way. CHAIN_BAD_SWAP is the chain and the two
+# positions.
+CHAIN_BAD_BUILD := frozen
+CHAIN_BAD_SWAP := 1 100 400
+CHAIN_BAD := $(HANDOFF_WORK)/chain-bad
+
+chain-check-bad: $(HANDOFF_WORK)/$(CHAIN_BAD_BUILD)/scan/check.txt
+	rm -rf $(CHAIN_BAD)
+	mkdir -p $(CHAIN_BAD)
+	awk -v chain=$(word 1,$(CHAIN_BAD_SWAP)) -v first=$(word 2,$(CHAIN_BAD_SWAP)) -v second=$(word 3,$(CHAIN_BAD_SWAP)) ' \
+	    $$1 == "chain" { current = $$2 } \
+	    NR == FNR { if (current == chain && $$1 == first) one = $$2; if (current == chain && $$1 == second) other = $$2; next } \
+	    current == chain && $$1 == first { $$2 = other } \
+	    current == chain && $$1 == second { $$2 = one } \
+	    { print }' $(<D)/udr_shard.chains $(<D)/udr_shard.chains >$(CHAIN_BAD)/udr_shard.chains
+	diff $(<D)/udr_shard.chains $(CHAIN_BAD)/udr_shard.chains >$(CHAIN_BAD)/swapped.diff || test $$? -eq 1
+	grep '^>' $(CHAIN_BAD)/swapped.diff
+	test $$(grep -c '^>' $(CHAIN_BAD)/swapped.diff) -eq 2
+	if $(MAKE) --no-print-directory chain-check CHAIN_TOP=udr_shard CHAIN_NETLISTS=$(CHAIN_SHARD_$(CHAIN_BAD_BUILD)) \
+	        CHAIN_FILE=$(CHAIN_BAD)/udr_shard.chains CHAIN_OUT=$(CHAIN_BAD)/sim >$(CHAIN_BAD)/check.log 2>&1; then \
+	    echo "chain check: passed a chain file with two flops swapped"; exit 1; \
+	fi
+	grep -m 4 -E '^chain [0-9]+ edge [0-9]+: position ' $(CHAIN_BAD)/sim/sim.log
+	grep -E '[0-9]+ of [0-9]+ chains failed' $(CHAIN_BAD)/sim/sim.log
+	@echo "chain check: failed on the swapped copy, as it must"

@@ -148,3 +148,105 @@ Not checked
 * Slew and capacitance limits of the models and their pin capacitances.
 * The 900 MHz grade, whose layouts and sign-off did not exist yet.
 * The models in another STA tool than the layout tool's timer.
+
+Every corner and every shipped model
+------------------------------------
+
+The check above timed the hand-off's own models at SS and FF only. The
+hand-off ships nine timing models per build: the shard's and the block's at
+SS, TT and FF, and the three shard models of the top's sign-off in
+``shard/top_signoff``. It ships no shift-mode model and no other per-mode
+Liberty. flow/handoff.mk now times all nine, each at its own corner under the
+level's plain functional constraints of that corner, against the block timed
+at the same corner. The recipe fails when a Liberty file that the hand-off
+ships has no check.
+
+The six models written for the chip are held to 5 ps. The three
+``top_signoff`` models are compared the same way, but what they have over
+the limit is listed as ``RECORD`` lines in ``reports/model_check.txt`` and
+does not fail the hand-off. They are inputs of the top's sign-off and can't
+be written again without changing what that sign-off judged.
+doc/integration.rst says so and points the chip to the hand-off's own shard
+models.
+
+Results
+~~~~~~~
+
+Run on the existing hand-offs of release-1.1 (the release build folder,
+read-only), 2026-12-25, commit 58f7f35 with the extended check in the
+working tree. The shipped models and plain constraints of each build were
+copied into a scratch work folder laid out as the hand-off's, and only the
+model check ran on them::
+
+    make BUILD=/var/cache/udr-rel11-build HANDOFF_WORK=<scratch>/work \
+        -o <scratch>/work/NAME/sdc/check.txt -o <each shipped .lib> \
+        <scratch>/work/NAME/models/check.txt
+
+All three builds pass, each in about 15 s. The largest optimism, setup /
+hold, in ps:
+
+=========================  ============  ============  ============
+model                      frozen        ECO           grade
+=========================  ============  ============  ============
+udr_shard SS               2.7 / 2.7     2.9 / 2.9     3.1 / 3.1
+udr_shard TT               2.8 / 2.8     3.1 / 3.1     3.3 / 3.3
+udr_shard FF               2.4 / 2.5     2.7 / 2.7     2.8 / 2.8
+udr_shim SS                0.4 / 0.2     0.3 / 0.1     0.3 / 0.2
+udr_shim TT                0.3 / 0.4     0.3 / 0.4     0.4 / 0.4
+udr_shim FF                0.3 / 0.4     0.3 / 0.4     0.3 / 0.4
+udr_shard SS, top_signoff  5.3 / 11.6    2.9 / 2.9     3.1 / 3.1
+udr_shard TT, top_signoff  4.5 / 8.4     3.1 / 3.1     3.3 / 3.3
+udr_shard FF, top_signoff  3.5 / 6.3     2.7 / 2.7     2.8 / 2.8
+=========================  ============  ============  ============
+
+The SS and FF rows equal those of release-1.1. The frozen build's
+``top_signoff`` models give 190 ``RECORD`` lines (115 at SS, 69 at TT, 6 at
+FF), the same optimism that this record found before those models were
+replaced for the chip. The grade's ``top_signoff`` models are byte for byte
+its hand-off models. The ECO build's are written without the hold-arc fix:
+their setup slacks equal those of the hand-off's models at every port, and
+their hold slacks at the 186 data inputs are up to 11.2 ps higher, and at
+most 2.9 ps above the block's.
+
+``make handoff-900 BUILD=/var/cache/udr-rel11-build HANDOFF_ALLOW_STALE=1``
+with the hand-off and its work folder in scratch (94 s) also ran the whole
+chain once: the nine models and the abstract it wrote equal the shipped ones
+byte for byte, the plain constraints differ only in the folder named in
+their first line, and the model check gave the grade's figures above.
+
+Seen to fail
+~~~~~~~~~~~~
+
+On copies of the grade's hand-off:
+
+* With the SS shard model shipped as the FF one, which is what a view
+  writer with several corners loaded produces, the check stopped with::
+
+      udr_shard.FF               586  setup  +28.199 scan_in[3]   hold +161.366 scan_out[3]
+      FAIL 164 differences over 5.0 ps
+
+* With the ``top_signoff`` models taken out of the checked list, it stopped
+  before timing with ``model check: no check for`` and their three paths.
+* With the top's TT plain constraints missing, the TT session stopped with
+  ``STA-0340 ... udr_shim.func.TT.sdc can't be opened``.
+
+View writers
+~~~~~~~~~~~~
+
+Every script in flow/ that writes a timing view loads one corner a session:
+flow/shard/views.tcl (placed shard), flow/shard/final_views.tcl (frozen
+shard), flow/eco/views.tcl (ECO and grade shards) and flow/handoff/views.tcl
+(both levels of every hand-off). Each reads the kit's Liberty of the corner
+named by ``VIEW`` through ``read_kit``, and the top's views read the shard
+model of the same corner. Each make rule runs one session a file. The
+release build's logs show the 15 Liberty files of the view's own corner in
+every session, and the top's TT session reads ``udr_shard_tt.lib`` alone.
+The mean cell delay of the FF views is about half that of the SS views in
+every build, as it should be. No writer was changed.
+
+Not checked
+~~~~~~~~~~~
+
+* Shift mode, for which no model is written.
+* Slew and capacitance limits of the models and their pin capacitances.
+* The models in another STA tool than the layout tool's timer.

@@ -8,6 +8,7 @@ parser.add_argument("--limit", type=float, required=True)
 parser.add_argument("--report", required=True)
 parser.add_argument("--flat", action="append", default=[])
 parser.add_argument("--skip", action="append", default=[])
+parser.add_argument("--record", action="append", default=[])
 parser.add_argument("pairs", nargs="+")
 args = parser.parse_args()
 
@@ -34,10 +35,14 @@ def value(text):
 
 # Every pair is LABEL=REFERENCE:CHECKED. For the constraints both sides must
 # agree within the limit either way. For a model only its optimism counts:
-# a slack above the block's, or a check that the model leaves out.
+# a slack above the block's, or a check that the model leaves out. A record
+# pair is compared the same way, but what it has over the limit is listed
+# without failing the check.
 lines = []
 failed = []
-for pair in args.pairs:
+noted = []
+for pair, judged in [(pair, True) for pair in args.pairs] + [(pair, False) for pair in args.record]:
+    over = failed if judged else noted
     label, paths = pair.split("=", 1)
     reference_path, checked_path = paths.split(":", 1)
     reference = read_slacks(reference_path)
@@ -52,7 +57,7 @@ for pair in args.pairs:
         if f"{label.split('.')[0]}:{name}" in args.skip:
             continue
         if key not in checked:
-            failed.append(f"{label}: {kind} {name} missing from {checked_path}")
+            over.append(f"{label}: {kind} {name} missing from {checked_path}")
             continue
         for side in ("setup", "hold"):
             expected = value(sides[side])
@@ -62,7 +67,7 @@ for pair in args.pairs:
             if expected is None or found is None:
                 if args.kind == "model" and found is not None:
                     continue
-                failed.append(f"{label}: {side} at {name} is {checked[key][side]}, against {sides[side]}")
+                over.append(f"{label}: {side} at {name} is {checked[key][side]}, against {sides[side]}")
                 continue
             compared += 1
             difference = found - expected
@@ -71,9 +76,9 @@ for pair in args.pairs:
             if difference > optimistic[side][0]:
                 optimistic[side] = (difference, name)
             if args.kind == "sdc" and abs(difference) > args.limit:
-                failed.append(f"{label}: {side} at {name} differs by {difference:+.3f} ps")
+                over.append(f"{label}: {side} at {name} differs by {difference:+.3f} ps")
             if args.kind == "model" and difference > args.limit:
-                failed.append(f"{label}: {side} at {name} optimistic by {difference:+.3f} ps")
+                over.append(f"{label}: {side} at {name} optimistic by {difference:+.3f} ps")
     if not compared:
         failed.append(f"{label}: nothing compared")
     shown = worst if args.kind == "sdc" else optimistic
@@ -98,11 +103,15 @@ heading = "constraints resolved against plain" if args.kind == "sdc" else "model
 with open(args.report, "w") as report:
     report.write(f"{heading}, limit {args.limit} ps\n")
     report.write("\n".join(lines) + "\n")
+    for line in noted:
+        report.write(f"RECORD {line}\n")
     for line in failed:
         report.write(f"FAIL {line}\n")
     report.write(("FAIL" if failed else "PASS") + "\n")
 
 print("\n".join(lines))
+if noted:
+    print(f"RECORD {len(noted)} differences over {args.limit} ps in record pairs, not judged, see {args.report}")
 for line in failed[:20]:
     print(f"FAIL {line}")
 if failed:
