@@ -222,3 +222,73 @@ Not checked
   worst path; the changed loads and wires are not modelled. Functional hold
   cells were not sized against the margins.
 * No layout was changed, and no repair was run at the proposed margins.
+
+Hold report in sign-off
+-----------------------
+
+The grade's hold-cell and port-path figures in release-1.1 came from a
+``make hold-report-grade`` on the working build, outside the release run.
+``make signoff`` now runs that target among the grade's steps, after
+``targets-grade``, so the figures come from the release run and stay in its
+build folder (``build/checks/hold-grade``). The step fails when the report
+can't be made, and the run then fails at its end like any other step.
+
+``hold_build`` in scripts/hold.mk now takes a build by its folder: the name
+of the target, the folder under build/udr_shard and build/udr_shim
+(``grade900``), the suffix of its sign-off configurations (``-900``), the kit
+and the environment of every session. Another build is one more line.
+Revision B has its line already: ``hold-report-revb`` reads
+build/udr_shard/revb and build/udr_shim/revb as signed off in
+build/signoff/udr_shard-900b and udr_shim-900b, at 1111 ps, and fails until
+they exist. Three faults were mended on the way:
+
+* A finished session was never run again, whatever changed. Every session
+  now depends on a stamp of its inputs (sign-off's netlists and SPEF, the
+  shard's abstract and models, the constraints and the timing script).
+* The stamp first runs scripts/signed_off.py, which fails unless each
+  level's DEF in the build folder is among the inputs of its sign-off run
+  with the same checksum. Without it, the working build's grade sign-off
+  folder, left from an earlier grade layout (758 delay cells in the shard's
+  netlist against 474), would have been measured in place of the released
+  layout.
+* The rule that made each flat session wait for the shard session of the
+  same mode and corner was a pattern rule without a recipe, which make
+  ignores. Under ``-j`` a flat session could start on a missing or stale
+  table of shard endpoints. The dependency is now explicit.
+
+scripts/hold_report.py also fails now where a clock table lacks a line or
+where the top's tables hold no constrained port path for a mode and corner.
+Before, a port table cut to its header passed and left that mode and corner
+out of the summary.
+
+Run on the release-1.1 build folder (read-only), 2026-12-25, commit 58f7f35
+with this change in the working tree::
+
+   make -j2 THREADS=2 BUILD=/var/cache/udr-rel11-build CHECKS=<scratch>/checks hold-report-grade
+
+It took 2.5 minutes for the shard and top sessions and 14 minutes for the
+four flat ones, beside other jobs on the machine. Every table and summary
+equals byte for byte the working build's of 07bd416, from which
+grade900-eco takes its figures (510 and 1,214 hold cells, shard and top):
+
+.. code-block:: text
+
+   hold timing: shard func SS hold 21.32 ps, 6343 endpoints
+   hold timing: top func FF hold 10.08 ps, 16801 endpoints
+   hold timing: flat func FF hold 10.08 ps, 65201 endpoints
+   udr_shard (udr_shard): 510 hold cells of 11952 (4.3%), 34.88 of 1967.06 um2 (1.8%)
+   udr_shim (udr_shim): 1214 hold cells of 26519 (4.6%), 82.01 of 4722.02 um2 (1.7%)
+
+Seen to fail:
+
+* ``make hold-report-revb`` in the working build: ``signed off: no inputs
+  in build/signoff/udr_shard-900b/report.json``.
+* ``make hold-report-grade`` in the working build: ``signed off:
+  build/udr_shard/grade900/udr_shard.def differs from the file that
+  build/signoff/udr_shard-900 judged``.
+* scripts/hold_report.py on copies of the release run's tables, with the
+  top's func SS port tables cut to their header (``func SS: no constrained
+  port path in the top's tables``), a reference line taken out of a clock
+  table, and an endpoint table cut short.
+
+The step itself was not run inside ``make signoff``, which was not run.

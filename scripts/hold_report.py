@@ -61,10 +61,13 @@ def interface(port):
     return "other"
 
 
-def clock_table(path):
+def clock_table(path, required):
     table = {}
     for row in read_rows(path):
         table.setdefault(row["item"], []).append(row)
+    for item in required:
+        if item not in table:
+            fail(f"{path} has no {item.strip()} line")
     return table
 
 
@@ -95,20 +98,24 @@ def shard_offsets(results, modes, corners, unc, out):
             outputs = read_rows(f"{results}/flat_{mode}_{corner}.shard_outputs.tsv")
             alone_launch = {row["pin"]: row for row in read_rows(f"{results}/shard_{mode}_{corner}.launch.tsv")}
             flat_launch = {row["pin"]: row for row in read_rows(f"{results}/flat_{mode}_{corner}.launch.tsv")}
-            alone_clock = clock_table(f"{results}/shard_{mode}_{corner}.clock.tsv")
-            flat_clock = clock_table(f"{results}/flat_{mode}_{corner}.clock.tsv")
+            alone_clock = clock_table(f"{results}/shard_{mode}_{corner}.clock.tsv", ["root ", "slew"])
             flat = {row["endpoint"]: row for row in flat_rows}
             shards = sorted({row["shard"] for row in outputs}, key=lambda name: int(re.search(r"\d+", name).group()))
             if not shards:
                 fail(f"no shard output in flat_{mode}_{corner}.shard_outputs.tsv")
             flat_outputs = {(row["shard"], row["port"]): row for row in outputs}
+            flat_clock = clock_table(f"{results}/flat_{mode}_{corner}.clock.tsv",
+                                     ["slew"] + [f"root {shard}" for shard in shards])
             alone_root = alone_clock["root "][0]
             lines.append(f"{mode} {corner}: shard clock pin alone {alone_root['early_ps']:.1f}/"
                          f"{alone_root['late_ps']:.1f} ps (early/late), slew "
                          f"{alone_clock['slew'][0]['early_ps']:.1f}/{alone_clock['slew'][0]['late_ps']:.1f} ps")
             for shard in shards:
                 root = flat_clock[f"root {shard}"][0]
-                slew = [row for row in flat_clock["slew"] if row["pin"].startswith(shard + "/")][0]
+                slews = [row for row in flat_clock["slew"] if row["pin"].startswith(shard + "/")]
+                if not slews:
+                    fail(f"flat_{mode}_{corner}.clock.tsv has no slew at {shard}")
+                slew = slews[0]
                 lines.append(f"  {shard}: clock pin flat {root['early_ps']:.1f}/{root['late_ps']:.1f} ps, "
                              f"slew {slew['early_ps']:.1f}/{slew['late_ps']:.1f} ps")
                 classes = {"register": [], "port": [], "output": []}
@@ -186,6 +193,8 @@ def port_paths(results, modes, corners, out):
                              f"\t{row['start']}\t{row['endpoint']}")
                 group = groups.setdefault((name, mode, corner, check), [])
                 group.append((row, other))
+            if not any(key[1:3] == (mode, corner) for key in groups):
+                fail(f"{mode} {corner}: no constrained port path in the top's tables")
     with open(f"{out}/ports.tsv", "w") as file:
         file.write("\n".join(table) + "\n")
 
@@ -209,8 +218,8 @@ def references(results, modes, corners, out):
              "\talone_register_mean_ps\tflat_register_mean_ps\tinput_hold_offset_ps\toutput_hold_offset_ps"]
     for mode in modes:
         for corner in corners:
-            alone = clock_table(f"{results}/top_{mode}_{corner}.clock.tsv")
-            flat = clock_table(f"{results}/flat_{mode}_{corner}.clock.tsv")
+            alone = clock_table(f"{results}/top_{mode}_{corner}.clock.tsv", ["reference", "mean"])
+            flat = clock_table(f"{results}/flat_{mode}_{corner}.clock.tsv", ["reference", "mean"])
             a = alone["reference"][0]
             f = flat["reference"][0]
             offset = f["early_ps"] - a["early_ps"]
