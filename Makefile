@@ -69,6 +69,7 @@ include tools/tools.mk
 -include scripts/hold.mk
 -include eco/revision_b.mk
 -include flow/revb.mk
+-include scripts/spares.mk
 
 SHARD_PLACED_DEF ?= $(BUILD)/udr_shard/place/udr_shard.def
 SHARD_PLACED_NETLIST ?= $(BUILD)/udr_shard/place/udr_shard.v
@@ -136,6 +137,8 @@ ci:
 	$(SIGNOFF_RUN) signoff/udr_shard.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/udr_shard
 	$(SIGNOFF_RUN) signoff/udr_shim.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/udr_shim
 	$(SIGNOFF_RUN) signoff/udr_shim_900.toml --only lock,design,bench --out $(BUILD)/signoff-ci/udr_shim-900
+	$(MAKE) revb-src
+	$(SIGNOFF_RUN) signoff/udr_shim_900b.toml --only lock,design,bench --out $(BUILD)/signoff-ci/udr_shim-900b
 	$(MAKE) mutant-proofs
 	$(MAKE) place-shard
 	$(MAKE) equiv-shard

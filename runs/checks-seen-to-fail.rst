@@ -224,3 +224,108 @@ exited with 1.
 
 The other grade targets call the same checks as the ECO build's, on the
 grade's files.
+
+Scan chain files
+----------------
+
+``make chain-files`` writes the chain files of each build from its final
+netlists and reads every listed flop back by instance name in the netlist
+simulation. It passed at both levels of the frozen, ECO and grade builds in
+the build folder, whose netlists the files name with their checksums (shard
+6ce163ed, cc0879cc and 18b0b614, top d18ea6d7, 465bac2d and 01e2e5a6).
+
+``make chain-check-bad`` copies the frozen shard's file, swaps the instance
+names at positions 100 and 400 of chain 1, and passes only when the check
+fails on the copy::
+
+   > 100 u_issue.u_send_queue.entries[2][45]$_DFFE_PP_ SDFHx1_ASAP7_75t_R - -
+   > 400 in_ack_psn[11]$_DFF_P_ SDFHx1_ASAP7_75t_R - - hold2945:HB2xp67_ASAP7_75t_R
+
+.. code-block:: text
+
+   good  udr_shard: SCAN SHIFT PASS: 4 chains, 2765 flops read by name
+   bad   chain 1 edge 693: position 100 (u_issue.u_send_queue.entries[2][45]$_DFFE_PP_) holds 0, expected 1
+         chain 1 edge 693: position 400 (in_ack_psn[11]$_DFF_P_) holds 1, expected 0
+         chain 1: 691 flops read on 32 cycles, 32 reads wrong; 65 bits at scan_out, 0 wrong
+         1 of 4 chains failed
+
+Every bit at ``scan_out`` was right on the bad copy, so the scan shift run
+alone could not have seen the swap. The same swap in the frozen top's file,
+chain 5, between a flop of ``g_shard[1].u_shard`` at position 300 and a top
+flop at position 800, failed with 28 wrong reads.
+
+The writer stopped on two copies of the frozen shard netlist, one with an SI
+tied low and one with an SI moved to a NOR2 output:
+
+.. code-block:: text
+
+   scan chains: udr_shard: the chain to scan_out[2] is tied to 1'b0
+   scan chains: udr_shard: the chain to scan_out[2] reaches net _03451_, driven by _10421_ (NOR2xp33_ASAP7_75t_R pin Y)
+
+The check refused the frozen shard's file against the ECO netlist, a copy
+whose state mark did not follow from its links, and a copy cut before its
+last ``end``. A copy of the grade's shard netlist with two spare flops added
+was traced with both listed as ``unchained``, and its check passed.
+
+Spare cells and revision B's masks
+----------------------------------
+
+The spare list and the mask comparison were first run on layouts of both
+revisions that were made in scratch folders before the build folders held
+them: A is revision A's shard after the spare stage, with its final DEF,
+and P is revision B's shard after the patch, with the patch stage's DEF
+and the record of the spares that it took. The GDS of each was streamed
+with flow/shard/stream_gds.py as the grade's rule does. The faults were put
+into copies of the DEF with sed and into copies of the GDS with a few lines
+of KLayout that insert a box or a label, or erase one shape of a cell, and
+write the file back. B is build/h6/bad.
+
+==============================  ============================================  ======  ======
+check                           fault put in                                  good    bad
+==============================  ============================================  ======  ======
+spare list                      every ``spare_c`` renamed in A's DEF          pass    fail
+spare list                      A's DEF cut inside its nets                   pass    fail
+spare list of revision B        one used spare left out of the patch record   pass    fail
+mask comparison                 a gate box in the shard's top cell            pass    fail
+mask comparison                 one active shape erased from ``NAND2x1``      pass    fail
+mask comparison                 a box on layer 200/0, which the kit           pass    fail
+                                doesn't name
+==============================  ============================================  ======  ======
+
+.. code-block:: text
+
+   sed 's/spare_c/extra_c/g' A/udr_shard.def > B/udr_shard.no_spares.def
+   head -c 15000000 A/udr_shard.def > B/udr_shard.cut2.def
+   grep -v spare_c01_buf_1 P/spares_used.txt > B/spares_used.short.txt
+   python3 scripts/spare_cells.py --level udr_shard --def B/udr_shard.no_spares.def \
+       --lef ... --liberty ... --list B/x.csv --summary B/x.txt
+   $PYTHON_EXE scripts/mask_diff.py A/udr_shard.gds B/udr_shard.gate.gds --lyt $KIT/KLayout/asap7.lyt
+
+.. code-block:: text
+
+   good     19 clusters, 380 spare cells, 11952 logic cells measured
+            PASS  used spares as recorded in P/spares_used.txt: 23
+   renamed  FAIL  no spare cell found
+   cut      FAIL  B/udr_shard.cut2.def ends inside its NETS
+   record   FAIL  used spares differ from B/spares_used.short.txt: 1 used but not recorded
+            ['spare_c01_buf_1'], 0 recorded but not used []
+
+   same     0 of 37 layers differ: none
+            PASS  no base layer changed
+   A to P   9 of 37 layers differ: M1 drawing (19/0), M2 drawing (20/0), V1 drawing (21/0), ...
+            PASS  no base layer changed
+   gate     7/0   Gate drawing    base     0.0040   1  0  BASE LAYER CHANGED in (40.00 60.00) (40.02 60.20)
+            FAIL  base or unnamed layers changed, so the change is not metal-only: Gate drawing (7/0) 0.0040 um2
+   active   11/0  Active drawing  base     2.9529 294  0  BASE LAYER CHANGED in (3.77 6.24) (91.48 153.20)
+   200/0    200/0 -               unnamed  1.0000   1  0  UNNAMED LAYER CHANGED in (40.00 60.00) (41.00 61.00),
+            only in the after file
+
+Every bad run exited with 1 and every good one with 0. The erased shape
+lies in the cell, so it shows at all 294 placed ``NAND2x1`` cells of the
+shard, spares included. An M3 box and an M1 label put in the same way were
+reported as differing metal and passed, as they must.
+
+The first version of the spare list read a DEF cut before its nets (the
+first 5 MB of A) as 19 clusters with every spare free, and passed. It now
+fails on a DEF without a NETS section or one that ends inside it, and on a
+tie cell that drives no net.

@@ -17,7 +17,7 @@ set spare_tie TIELOx1
 
 # CLUSTER PLACES
 # The first clusters go to the centre of revision B's cells, as many as its
-# patch needs (the shard's takes 17 cells). Then, while
+# patch needs (the shard's takes 23 gates). Then, while
 # some logic cell has no cluster within the reach, the next goes to the
 # centre of the logic around the farthest such cell, which it then covers.
 if {$level eq "udr_shard"} {
