@@ -164,7 +164,12 @@ ECO_STEPS := \
 GRADE_STEPS := \
     "$(SIGNOFF_RUN) signoff/udr_shard_900.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shard-900" \
     "$(SIGNOFF_RUN) signoff/udr_shim_900.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shim-900" \
-    "$(MAKE) targets-grade" "$(MAKE) hold-report-grade" "$(MAKE) handoff"
+    "$(MAKE) targets-grade" "$(MAKE) -j 4 hold-report-grade"
+REVB_STEPS := \
+    "$(SIGNOFF_RUN) signoff/udr_shard_900b.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shard-900b" \
+    "$(SIGNOFF_RUN) signoff/udr_shim_900b.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shim-900b" \
+    "$(MAKE) targets-revb" "$(MAKE) -j 4 hold-report-revb" \
+    "$(MAKE) spares-pictures-grade spares-pictures-revb" "$(MAKE) handoff"
 
 # $(call run_steps,STEPS)
 define run_steps
@@ -179,7 +184,8 @@ endef
 
 # signoff-frozen stops at the stock-kit build. signoff goes on to the
 # kit-update ECO on the frozen final databases, the 900 MHz grade on the ECO
-# build's databases, their sign-off and the hand-off of all three builds.
+# build's databases (revision A), revision B's metal-only change on the
+# grade's, their sign-off and the hand-off of all four builds.
 signoff-frozen:
 	$(MAKE) gds-shard gds-top equiv-shard xcheck banned-cells scan-shift
 	$(call run_steps,$(FROZEN_STEPS))
@@ -188,4 +194,5 @@ signoff:
 	$(MAKE) gds-shard gds-top equiv-shard xcheck banned-cells scan-shift
 	$(MAKE) kit-update gds-eco eco-shard
 	$(MAKE) gds-grade grade-shard
-	$(call run_steps,$(FROZEN_STEPS) $(ECO_STEPS) $(GRADE_STEPS))
+	$(MAKE) revb-src synth-revb gds-revb revb-shard
+	$(call run_steps,$(FROZEN_STEPS) $(ECO_STEPS) $(GRADE_STEPS) $(REVB_STEPS))

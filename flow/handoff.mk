@@ -31,6 +31,15 @@ HANDOFF_SIGNOFF_900 := $(BUILD)/signoff/udr_shard-900 $(BUILD)/signoff/udr_shim-
 HANDOFF_KIT_900 := $(BUILD)/kit/asap7
 HANDOFF_FLAT_900 ?= $(BUILD)/checks/flat_timing-grade
 HANDOFF_SDC_ENV_900 := CLK_PERIOD_PS=1111
+HANDOFF_SPARES_900 := $(BUILD)/checks/spares-grade
+
+HANDOFF_SHARD_revb := $(BUILD)/udr_shard/revb
+HANDOFF_TOP_revb := $(BUILD)/udr_shim/revb
+HANDOFF_SIGNOFF_revb := $(BUILD)/signoff/udr_shard-900b $(BUILD)/signoff/udr_shim-900b
+HANDOFF_KIT_revb := $(BUILD)/kit/asap7
+HANDOFF_FLAT_revb ?= $(BUILD)/checks/revb/flat_timing-grade
+HANDOFF_SDC_ENV_revb := CLK_PERIOD_PS=1111
+HANDOFF_SPARES_revb := $(BUILD)/checks/spares-revb
 
 # CONTENTS
 HANDOFF_CORNERS := ss tt ff
@@ -107,7 +116,10 @@ handoff_files = \
     reports/sdc_check.txt=$(HANDOFF_WORK)/$(1)/sdc/check.txt \
     reports/model_check.txt=$(HANDOFF_WORK)/$(1)/models/check.txt \
     $(foreach level,$(HANDOFF_LEVELS),scan/$(level).chains=$(HANDOFF_WORK)/$(1)/scan/$(level).chains) \
-    reports/chain_check.txt=$(HANDOFF_WORK)/$(1)/scan/check.txt
+    reports/chain_check.txt=$(HANDOFF_WORK)/$(1)/scan/check.txt \
+    $(if $(HANDOFF_SPARES_$(1)),$(foreach level,$(HANDOFF_LEVELS), \
+        spares/$(level).spares.csv=$(HANDOFF_SPARES_$(1))/$(level).spares.csv \
+        reports/$(level).spares.txt=$(HANDOFF_SPARES_$(1))/$(level).spares.txt))
 
 # $(call handoff_session,SCRIPT,LOG,ENVIRONMENT): one timing session.
 handoff_session = env $(3) $(PNR) -threads $(THREADS) -exit $(1) >$(2) 2>&1 || { tail -20 $(2); exit 1; }
@@ -242,18 +254,22 @@ handoff-$(1): $(HANDOFF_WORK)/$(1)/udr_shim.lef \
 	    $(call handoff_files,$(1))
 endef
 
-$(foreach build,frozen eco 900,$(eval $(call handoff_build,$(build))))
+$(foreach build,frozen eco 900 revb,$(eval $(call handoff_build,$(build))))
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-900
+.PHONY: handoff handoff-frozen handoff-eco handoff-900 handoff-revb
 
-handoff: handoff-frozen handoff-eco handoff-900
+handoff: handoff-frozen handoff-eco handoff-900 handoff-revb
+
+# The grade's builds carry their spare lists.
+handoff-900: spares-report-grade
+handoff-revb: spares-report-revb
 
 # SCAN CHAINS
 # Every chain of a build, flop by flop, written from the build's final
 # netlists and read back by name in the netlist simulation before the
 # hand-off takes it. Each entry is NAME:FOLDER, the build's hand-off name and
 # its folder under build/udr_shard and build/udr_shim.
-CHAIN_BUILDS := frozen:final eco:eco 900:grade900
+CHAIN_BUILDS := frozen:final eco:eco 900:grade900 revb:revb
 CHAIN_INPUTS := scripts/scan_chains.py scripts/scan_shift.py tools/checks.mk $(SRAM_MODEL)
 
 # $(call chain_build,NAME,FOLDER)
