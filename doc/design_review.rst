@@ -169,3 +169,45 @@ Found by the protocol models
      - medium
      - None in the block. The shim keeps no quiet time before a key is inserted again, so the network's packet lifetime must be shorter than the time an entry takes to become idle and be evicted or aged out. The specification states this.
      - the protocol models (messages_stale). Still open as a weakness of the protocol.
+
+Review of the revision B plan
+-----------------------------
+
+The plan for revision B (spare cells in the 900 MHz grade, then a metal-only change of function) was read against the requirements, the specification, the RTL, the testbench and the sign-off command's help, and fixed as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - Both revisions in one RTL tree, chosen per design file, break the rule that an ECO leaves the frozen design's RTL and scripts as they are. A hardened level takes no parameter override, synthesis takes no define, and the synthesis stamps hash every RTL file, so any switch reruns the synthesis that the frozen, ECO and grade builds rest on.
+     - high
+     - rtl/, tb/ and the synthesis inputs stay as released. Revision B's RTL and test changes are one patch in eco/ that make applies to a copy, and revision B's synthesis, design files and bench read the copy.
+     - the release run (frozen and ECO DEFs compared byte for byte with release 1.1's, and ``signoff lock`` with tb/ locked), runs/release-1.2.rst
+   * - 14
+     - The named tests pass a count that wraps instead of stopping at 15. At limit 15 every expiry retransmits either way, and after exactly 15 or 31 expiries a wrapping count also reads 15. An acknowledgment with progress on a stopped count is not tested.
+     - high
+     - Exact cases: 17 expiries at 15, then the limit lowered to 3 gives up at the next expiry with no retransmit; a stopped count cleared by an acknowledgment with progress, then the limit lowered to L gives exactly L retransmits.
+     - revision B's sweep run, checked against the reference model. A count that wraps past 15 fails it (the lowered-to-3 case).
+   * - 15
+     - The bench has twelve runs at most and both design files list twelve, within 40 s together. The released ID checks and the model's retry-limit rule fail on revision B by design.
+     - high
+     - Revision B's cases go inside the existing sweep and APB runs of the patched copy, where the expected ID and the limit rule follow the revision.
+     - revision B's bench in CI (``udr_shim-900b``, lock, design and bench) and in the sign-off of both revision B configurations
+   * - 16
+     - Give-up and retransmit are computed in the compare stage, the shard's tight path, at +7.5 ps. A metal-only patch there adds a spare gate and a detour that no cell can be resized to repair.
+     - high
+     - Revision B's RTL leaves the compare stage alone. At limit 15 the update stage turns a registered give-up into a retransmit and stops the count. The slack at the changed endpoints was measured on revision A before the spare clusters were placed.
+     - revision A's timing at the changed endpoints and revision B's sign-off at 1.111 ns (runs/revision-b.rst)
+   * - 17
+     - The scan shift run compares only the stream at ``scan_out``, so a chain file with two flops swapped passes it.
+     - medium
+     - The chain-file check shifts a known pattern in and reads each listed flop by instance name in the netlist simulation, against the file's order and inversions.
+     - the chain-file check at every hand-off, seen to fail on two swapped flops (``make chain-check-bad``, runs/checks-seen-to-fail.rst)
+
+Lesser points taken into the plan: a used spare flop needs a clock and is on no chain, so flops are spares only if the plan says how one is clocked (the plan has none, section Spare cells of the specification); at limit 15 an entry that is never acknowledged never goes idle, so a set of four such ways returns NO_ENTRY to every new key and is retransmitted every sweep round, which the interface specification states and the sweep run shows, within the 2,048-tick limit that the 12-bit time sets on a deadline that is not armed again; revision B's mutants run in its sign-off, not in CI, to keep CI near 20 minutes.

@@ -122,7 +122,7 @@ The hand-off checks each file against its netlists in the netlist simulation. A 
 Hand-off
 --------
 
-``make handoff-frozen`` and ``make handoff-eco`` gather the hand-off of each build in ``build/handoff/frozen`` and ``build/handoff/eco``, ``make handoff-900`` that of the 900 MHz grade in ``build/handoff/900``, and ``make handoff`` does all three. Nothing of it is committed. The targets build no layout and run no sign-off. A missing source fails them, and so does a layout that differs from the one its sign-off run judged, because the reports would then describe another layout. Setting ``HANDOFF_ALLOW_STALE=1`` ships such a layout and lists every difference at the end of the MANIFEST.
+``make handoff-frozen`` and ``make handoff-eco`` gather the hand-off of each build in ``build/handoff/frozen`` and ``build/handoff/eco``, ``make handoff-900`` that of the 900 MHz grade (revision A) in ``build/handoff/900``, ``make handoff-revb`` that of revision B in ``build/handoff/revb``, and ``make handoff`` does all four. Nothing of it is committed. The targets build no layout and run no sign-off. A missing source fails them, and so does a layout that differs from the one its sign-off run judged, because the reports would then describe another layout. Setting ``HANDOFF_ALLOW_STALE=1`` ships such a layout and lists every difference at the end of the MANIFEST.
 
 ============================================ ============================================================================
 file                                         content
@@ -147,6 +147,8 @@ file                                         content
 ``reports/model_check.txt``                  every timing model timed against its block at its own corner
 ``scan/udr_{shard,shim}.chains``             scan chains of both levels, flop by flop (section Scan)
 ``reports/chain_check.txt``                  the chain files read back by instance name in the netlist simulation
+``spares/udr_{shard,shim}.spares.csv``       spare cells of each level: instance, type, place and whether used (grade and revision B)
+``reports/udr_{shard,shim}.spares.txt``      the same by type, with area, TT leakage, utilization and the largest distance to a spare
 ``MANIFEST``                                 every file with its source
 ============================================ ============================================================================
 
@@ -173,6 +175,16 @@ The grade is the ECO build's databases of both levels, with the updated kit, clo
 * Scan order. Every chain keeps its ports, shard pins and length, but its flops are ordered again so that flops on one clock net follow each other. A tester must therefore load the chain files of the grade's own hand-off, not those of the ECO build.
 * Power, leakage and models. At TT on the bench's workload the block draws 211.2 mW against 205.6 mW in the ECO build (both with 3 mW assumed for each SRAM). The cells' share rises with the clock, but their energy for each core cycle falls by 1 to 2%, and leakage is unchanged within 0.5%. The grade's timing models are written like the ECO build's and pass the same model check (run record release-1.1).
 * Flavours: more SLVT cells on the paths that needed them (2.6% of the block's cells, against 2.1% in the ECO build).
+* Spare cells. The grade is revision A, the base of later metal-only revisions. Each shard holds 361 spare gates in 19 clusters and the top 779 in 41, each cluster with its own tie cell, named ``spare_cNN_TYPE_K`` (specification, section Spare cells). They are tied low, drive nothing and are on no scan chain. The spare list of each level is in the hand-off.
+
+Revision B
+----------
+
+Revision B changes two functions of the grade (specification and interface specification, section Revision B). RETRY_LIMIT 15 means no limit, so an entry at that limit is retransmitted and never given up, and the ID reads 0x5544_5202. Everything else is revision A's, and its hand-off lies under ``build/handoff/revb``.
+
+The change is made in metal only. Revision B shares revision A's outline, block ports, shard outline, shard pins, pin order and every placed cell with its fill, so the base layers and the abstracts' pins are revision A's and sign-off's frozen check holds them. The layers whose GDS differs from revision A's are M1 to M5 and V1 to V4 in the shard, and M1 to M7 and V1 to V6 in the merged block, with no layer below M1. The router re-routed some neighbours of the changed nets, so each of these layers changes in more places than the patch itself (runs/revision-b.rst). The shard takes 23 spare gates and the top two, all from the clusters placed for the change, and the spare lists of revision B's hand-off mark them used.
+
+A later revision changes the ID in the same way. Every bit that goes from 1 to 0 takes an AND2 of its read data and the inverted ID address decode, and every bit that goes from 0 to 1 an AOI22 wired as an AOI21 of its released sources and that decode under the read enable, each in front of the bit's port buffer. The decode is the NAND4 that revision B's patch finds from bit 0's sources. The top's first spare cluster lies next to it and has one AOI22 left after revision B; its AND2 is used, and the nearest free AND2 lies 70.6 um from the farthest cell of the APB column, which a later patch must allow for in the APB clock's 10 ns.
 
 Sign-off status
 ---------------

@@ -190,3 +190,32 @@ Scan
 ----
 
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz. Chain ``c`` below ``4N`` is on ``clk`` and chain ``4N`` is on ``pclk``. In functional mode ``scan_en`` must be low and ``scan_in`` is ignored.
+
+Revision B
+----------
+
+Revision B is seen at the ports exactly as above, except for the two registers and the retry limit cases below.
+
+========= ================ ====== ====== ============= ========================================================
+offset    name             access bits   reset         meaning
+========= ================ ====== ====== ============= ========================================================
+0x014     RETRY_LIMIT      rw     [3:0]  7             retransmits before an entry is dropped, 15 means no limit
+0x030     ID               ro     [31:0] 0x5544_5202   block identifier
+========= ================ ====== ====== ============= ========================================================
+
+RETRY_LIMIT 0 to 14 behave as above. At 15 an entry is never dropped for its retries, so GIVEUPS does not advance.
+
+===================================================================== ===============================================================================================
+case                                                                  outcome
+===================================================================== ===============================================================================================
+a way expires at RETRY_LIMIT 15 with a count below 15                 retransmit of ``(key, oldest)``, the count is incremented and the deadline armed again, as above
+a way expires at RETRY_LIMIT 15 with a count of 15                    retransmit of ``(key, oldest)``, counted in RETRANSMITS. The count and the deadline stay as they are
+a way at count 15 whose deadline lies 2,048 ticks or more back        not due, so no retransmit. It is due again once the deadline lies 4,096 ticks back, because ``now``
+                                                                      wraps, so such a way is retransmitted every sweep round for 2,048 ticks, then not for 2,048 ticks
+four ways of one set at RETRY_LIMIT 15, none ever acknowledged        no way is idle, so every new key on that set gets NO_ENTRY. Each way is retransmitted at every
+                                                                      visit of the set, once a sweep round, in the pattern of the row above
+acknowledgment with progress on a way at count 15                     the count clears and the deadline is armed again. With RETRY_LIMIT then L below 15, exactly L
+                                                                      retransmits come before the way is dropped
+RETRY_LIMIT lowered from 15 under a way at count 15                   the way is dropped at its next expiry without a retransmit, and GIVEUPS counts it
+RETRY_LIMIT written while a sweep is in flight                        that sweep may apply the old value in part, as the specification states in section Revision B
+===================================================================== ===============================================================================================

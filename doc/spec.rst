@@ -381,6 +381,123 @@ Scan order
 
 Chains were stitched by place before the clock tree existed, so neighbours in a chain often hang on different leaves or clock gates, and the skew between them needs delay cells. In the grade each chain is ordered again inside its own flops. Flops of one clock net follow each other, and the chain moves on to a net that is clocked no later where one lies within 30 um. The first and last flop of every chain keep their places, so every chain keeps its ports, shard pins and length, and the scan shift run checks it again.
 
+Spare cells
+~~~~~~~~~~~
+
+The grade is also revision A, the base layers of later revisions. A later change of function is made in metal only, from spare gates that revision A places and ties off. A cluster holds 19 gates of the types that the synthesized logic uses most, none of them banned, all in the base flavour (R):
+
+===========  =====  =================================================
+cell         count  use
+===========  =====  =================================================
+INVx1        2      inversion, or an input of a NAND or NOR made AND or OR
+BUFx4        1      repeater on a new long net
+NAND2x1      2
+NOR2x1       2
+AND2x2       1
+OR2x2        2
+AO21x1       2      a term added to an existing signal
+OA21x2       2      a term taken out of an existing signal
+AOI22x1      2      AOI21 too, with B1 and B2 on one net
+OAI22x1      1
+NOR4xp25     1      a 4-bit decode from inverted register outputs
+XNOR2x2      1      a compare bit
+===========  =====  =================================================
+
+Each cluster has its own ``TIELOx1`` (``spare_cNN_tie``) whose net ``spare_cNN_low`` holds every input of the cluster low. Outputs stay open. Cells are named ``spare_cNN_TYPE_K`` (``spare_c04_aoi22_2``), so a report finds them by name, and they are marked dont_touch so that no repair takes them.
+
+The first clusters go to the centre of the cells that revision B changes: three in the shard, whose change takes 23 gates, and one at the top, whose change takes two. The others are placed so that no standard cell is farther than a reach from a cluster: while some cell is, the next cluster goes to the centre of the logic within half the reach of the farthest such cell. The reach is 22 um in the shard and 30 um at the top, which gives about 3% of each level's cells. A cluster's cells are legalized onto free sites around its centre with every placed cell locked, after the grade's repair and ahead of the top's fill; the shard's fill is taken out first and put back around them.
+
+There is no spare flip-flop. A spare flop held unclocked fails sign-off's constraint check, and one clocked from a leaf of the tree would be a register outside the equivalence check and a load on the tree. A change that needs a new register is therefore not a metal-only change in this block.
+
+Before the clusters were placed, we measured the slack at the registers that revision B changes, in the update stage of the shard: setup +234 to +554 ps and hold +22 to +120 ps on the grade (runs/revision-b.rst). The compare stage, at +7 ps, is not touched.
+
+Revision B
+----------
+
+Revision B is a later change of function, made as a metal-only change of the 900 MHz grade's layout. Revision A is the grade with its spare cells. Everything above holds for revision B, with two changes:
+
+* ID reads 0x5544_5202.
+* RETRY_LIMIT 15 means no limit. A valid way with packets outstanding whose deadline has passed is retransmitted at every visit of its set and is never dropped. Its count rises to 15 and stays there. RETRY_LIMIT 0 to 14 behave as before.
+
+The released RTL and testbench stay as they are, so that the frozen, ECO and grade builds rebuild unchanged. Revision B's RTL and testbench changes are one patch that the build applies to a copy, and revision B's synthesis, design files and testbench read that copy.
+
+Update stage
+~~~~~~~~~~~~
+
+The compare stage is left exactly as it is. It is the shard's tight path, and the grade closed the shard with 7.5 ps of setup slack. A metal-only change there would add a spare gate and a detour to that path, and no cell could be resized to win the time back. The compare stage therefore still flags a way at count 15 as a give-up when RETRY_LIMIT is 15, and the update stage, which starts from registered flags, turns that give-up into a retransmit:
+
+=================== ==============================================================
+signal              value in the update stage
+=================== ==============================================================
+``limit_off``       ``retry_limit == 15``, from the shard's own configuration register
+``kept``            ``compare_giveup`` of every way, when ``limit_off``
+``giveup``          ``compare_giveup`` and not ``kept``
+``retransmit``      ``compare_retransmit`` or ``kept``
+=================== ==============================================================
+
+A kept way is written back valid, with its count at 15 and its deadline not armed again. ``retransmit`` loads the retransmit staging queue and gives the sweep's retransmit count, which returns the unused retransmit credits, and ``giveup`` gives the GIVEUPS count. A way with count below the limit takes the retransmit path as before, with its count incremented and its deadline armed again.
+
+Because the deadline of a kept way stays where its 15th retransmit armed it, the way is due only while that deadline lies 0 to 2,047 ticks in the past (section Timestamp and sweeper). It is retransmitted at every visit of its set for 2,048 ticks and then not for 2,048 ticks, and so on. At the default TICK and SWEEP_INTERVAL a round is 19 ticks, so a kept way is retransmitted in about 106 rounds in a row and then left alone for as long. An acknowledgment with progress clears the count and arms the deadline as for any way. A kept way never goes idle, so it never ages out and is never evicted.
+
+Synthesis of the patched RTL gives a shard of 9,776 cells against 9,778 for the released RTL, with the same 2,765 registers, and a top of 18,430 cells against 18,604. The layout does not take these netlists: it builds the change from spare gates (section Metal-only change), and sign-off proves the result equal to them.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Revision B's layout is revision A's, with spare gates wired into the logic and the changed nets routed again. No cell is added, removed, moved or resized, and the fill stays as it was. The patch finds the released structure by query from the flops that it changes, and stops if that structure is not there. Sign-off proves the result equal to the synthesized revision B netlist.
+
+=================================== =========================== ===========================================================
+function                            spare gates                 feeds
+=================================== =========================== ===========================================================
+limit 15                            NOR4 of the inverted limit  a BUFx4 for the patch's twelve loads, and an INV for its
+                                    bits                        inverse
+held give-up, each way              NOR2 of the inverted sweep  the three gates below
+                                    and give-up
+valid bit, each way                 AO21: held give-up at       the valid bit's flop, in place of its released D
+                                    limit 15, or released D
+give-up count input, each way       OR2: inverted give-up, or   the give-up count's adder, in place of the flag
+                                    limit 15
+retransmit request, each way        AOI22: swept retransmit,    the request register's gate, in place of the inverted
+                                    or held give-up at limit 15 swept retransmit
+retransmit count input, each way    OA21: inverted retransmit   the retransmit count's adder, in place of the flag
+                                    and not a give-up at 15
+ID bit 0 (top)                      AND2 of the read data and   the port buffer of ``apb_prdata[0]``
+                                    the inverted ID decode
+ID bit 1 (top)                      AOI22 as an AOI21: the      the port buffer of ``apb_prdata[1]``
+                                    released sources or the ID
+                                    decode, under read enable
+=================================== =========================== ===========================================================
+
+The shard takes 23 spare gates and the top two, all from the clusters placed for the change. The counts' adders read the flags directly, as in revision A, because the sweep gates their results later, and the request register reads the swept retransmit. This keeps the patch off the sweep's path into the adders, which would have cost 59 ps.
+
+Changing the limit
+~~~~~~~~~~~~~~~~~~
+
+The compare stage reads RETRY_LIMIT in its cycle and the update stage reads it one cycle later, so a sweep that meets a change can see both values. For each way of that one sweep the outcome is:
+
+* From 15 to a lower limit L, a way whose count lies between L and 14 is retransmitted once more with its count incremented, and is dropped at its next expiry.
+* From 15 to a lower limit, a way at count 15 is dropped.
+* From a lower limit to 15, a way at or above the old limit is kept.
+
+Each is the outcome under one of the two values, except that the last way keeps its count and deadline for that one visit. Every later visit uses the new value. The testbench writes RETRY_LIMIT only while sweeps are stopped (CTRL.sweep_enable at 0).
+
+Message model
+~~~~~~~~~~~~~
+
+The message model has a revision B variant, ``messages_revb``, in which an entry at the model's retry limit keeps its count and retransmits ``oldest`` at every expiry and is never dropped. The model's limit of 1 stands for 15, and the entry leaves only by ageing out or eviction while idle. ``make model`` runs it with the other models. It finds no error, and the liveness property holds, in 304,249 states and 4 s, against 334,393 states for revision A's rule. It reaches fewer states because an entry is now invalidated only while idle. The model has no time and one key, so the pause of a kept way after 2,048 ticks and the full set are outside it, and the testbench covers both.
+
+Tests
+~~~~~
+
+The patched testbench follows the revision. Its reference model retransmits a due way at count 15 at RETRY_LIMIT 15 with its key and oldest PSN, leaves the entry unchanged, and counts the retransmit but no give-up. The sweep run adds these cases at TICK 4, TIMEOUT 16 and SWEEP_INTERVAL 16, where a round is 1,024 ticks:
+
+* RETRY_LIMIT 15, one never-acknowledged way retransmitted 17 times a round apart, then again three rounds after the 17th.
+* In the same time, a set of four never-acknowledged ways, each retransmitted in the same pattern. Three new keys on that set, sent after the 3rd and the 16th retransmit and in the pause, return NO_ENTRY.
+* RETRY_LIMIT then lowered to 3. None of the five ways is retransmitted again, and each is dropped at its next expiry.
+* RETRY_LIMIT raised back to 15, a way retransmitted 16 times, then an acknowledgment with progress and RETRY_LIMIT 2. Exactly two retransmits follow, a round apart, before the way is dropped.
+
+RETRANSMITS and GIVEUPS are compared with the reference model before the limit is lowered and at the end of the run. The APB run reads the new ID.
+
 Protocol models
 ---------------
 
