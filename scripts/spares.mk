@@ -48,11 +48,12 @@ python3 scripts/spare_cells.py --level $(1) --def $(2) $(addprefix --lef ,$(SPAR
 endef
 
 # $(call spare_picture,LEVEL,DEF,OUT FOLDER,EXTRA LEFS)
+# The shard stands upright, so its picture is drawn half as wide.
 # The spare list of the same folder gives the marks.
 define spare_picture
 rm -f $(3)/$(1).spares.png
 env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SPARES_PICTURE_LEFS) $(4)" PICTURE_DEF=$(2) \
-    PICTURE_SPARES=$(3)/$(1).spares.csv PICTURE_PNG=$(3)/$(1).spares.png PICTURE_POWER=0 PICTURE_WIDTH=1200 \
+    PICTURE_SPARES=$(3)/$(1).spares.csv PICTURE_PNG=$(3)/$(1).spares.png PICTURE_POWER=0 PICTURE_WIDTH=$(if $(filter udr_shard,$(1)),600,1200) \
     openroad -gui -no_init -exit scripts/layout_picture.tcl >$(3)/$(1).picture.log 2>&1 \
     || { tail -20 $(3)/$(1).picture.log; exit 1; }
 test -s $(3)/$(1).spares.png || { tail -20 $(3)/$(1).picture.log; exit 1; }
