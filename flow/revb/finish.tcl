@@ -9,6 +9,12 @@ check_placement
 set antennas [check_antennas -report_file $reports/revb_antenna.rpt]
 detailed_route -check_only -output_drc $reports/revb_final_drc.rpt
 puts "finish: $antennas antenna violations"
+set file [open $reports/revb_final_drc.rpt]
+set violations [regexp -all {violation type} [read $file]]
+close $file
+if {$violations > 0} {
+    error "finish: $violations routing violations in $reports/revb_final_drc.rpt"
+}
 
 # OUTPUTS
 # Written before extraction, which drops the router's patches.

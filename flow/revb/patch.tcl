@@ -185,6 +185,69 @@ foreach kind {added resized moved} {
 }
 route_changes $changes
 
+# LEFT OPENS
+# In the top's crowded APB column the router left pins of the rerouted nets
+# open. The wires of every net with a pin on a cell within 4 um of an open
+# are then taken out too, and the window routed again. A violation that is
+# left after three rounds stops the patch.
+proc route_violations {report} {
+    set boxes {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [list $x1 $y1 $x2 $y2]
+        } elseif {[string match "*violation type*" $line] || [string trim $line] eq "" || [string match "*srcs:*" $line]} {
+            continue
+        } else {
+            error "patch: unread line in $report: $line"
+        }
+    }
+    close $file
+    return $boxes
+}
+
+proc free_window {boxes margin} {
+    set nets {}
+    foreach inst [$::block getInsts] {
+        set box [$inst getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        foreach open $boxes {
+            lassign $open x1 y1 x2 y2
+            if {$x > $x1 - $margin && $x < $x2 + $margin && $y > $y1 - $margin && $y < $y2 + $margin} {
+                foreach term [$inst getITerms] {
+                    set net [$term getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+                        dict set nets [$net getName] $net
+                    }
+                }
+                break
+            }
+        }
+    }
+    set count 0
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL" && $wire ne ""} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+set drc $reports/eco_route_drc.rpt
+for {set round 1} {[llength [set opens [route_violations $drc]]] > 0} {incr round} {
+    if {$round > 3} {
+        error "patch: [llength $opens] routing violations left, in $drc"
+    }
+    global_route -start_incremental
+    puts "patch: [llength $opens] routing violations, wires of [free_window $opens 4] nets near them taken out"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M1 -top_routing_layer [top_routing_layer] \
+        -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -output_drc $drc -verbose 1
+}
+
 # SPARE RECORD
 set out [open $work/spares_used.txt w]
 dict for {name type} $used_spares {
