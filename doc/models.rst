@@ -170,6 +170,10 @@ The figures below come from ``make model`` and ``make model-bad`` on the 15-core
      - no error, liveness proved
      - 334,393
      - 5 s
+   * - ``messages_revb`` (``LIMIT_OFF``, revision B's retry rule)
+     - no error, liveness proved
+     - 304,249
+     - 4 s
    * - ``pipeline``
      - no error
      - 15,672,405

@@ -119,7 +119,7 @@ clusters                               AOI22, NOR2, OA21,
                                        OR2, 1 each BUFx4,
                                        INVx1, NOR4xp25
 spare gates left                       338                 777
-flow slack, setup / hold               +5.8 / +13.8 ps     +6.0 / +12.0 ps
+flow slack, setup / hold               +5.8 / +13.8 ps     +6.0 / +12.9 ps
 masks that differ (``masks-revb``)     M1 to M5, V1 to V4  M1 to M7, V1 to V6
 base layers changed                    none                none
 =====================================  ==================  ==================
@@ -133,6 +133,31 @@ masks, since the patch's own nets use M1 to M5. That was not tried.
 
 After revision B the top's one cluster at the APB column has no ``AND2`` left,
 and the farthest logic cell of the top lies 70.6 um from a free ``AND2``.
+
+Revision B: opens at the top
+----------------------------
+
+The first whole sign-off of ``udr_shim-900b`` on this build failed routing,
+LVS and parasitics on four nets of the top's patch, all in the APB column:
+
+.. code-block:: text
+
+   fail opens: 4 of 27697 signal nets open: _08632_ (spare_c00_and2_1/B on M1 at 5.643 19.035 um
+   does not reach _19446_/C), net112044 (...), net190 (...), revb_read_data_0 (...)
+
+The router's own report listed the same four opens, and the patch had not
+read it. Routing the four nets again from their guides left them open. With
+the wires of every net with a pin on a cell near the opens taken out as
+well, the window routed clean. The patch now does that for each open, 4 um
+round it, for at most three rounds, and stops if any violation is left, and
+the finish fails on any violation in its own check. At the top one round
+took out 411 nets' wires; routing, LVS, parasitics, frozen, equiv and
+structure then passed (``--only``), and the flow's hold at FF moved from
++12.0 to +12.9 ps. The shard had no open and is unchanged. The other
+sign-off failures of both revision B configurations on this build were
+``record`` (no row in runs/signoff.csv before a ``--record`` run) and, for
+the top, ``levels`` (the shard's report said FAIL for that reason). The shard
+gave setup +6.3 ps and hold +8.9 ps.
 
 Not run or not met here
 -----------------------
