@@ -329,3 +329,21 @@ The first version of the spare list read a DEF cut before its nets (the
 first 5 MB of A) as 19 clusters with every spare free, and passed. It now
 fails on a DEF without a NETS section or one that ends inside it, and on a
 tie cell that drives no net.
+
+Revision B's routing checks
+---------------------------
+
+The patch stage reads the router's report after routing the changed nets,
+routes again around every violation and stops after three rounds, and the
+finish stage fails on any violation in its own check. The finish was run on
+a scratch top patch made before the patch read the report, in which the
+router had left two pins open (working build, 2026-12-25):
+
+.. code-block:: text
+
+   finish: 0 antenna violations
+   Error: finish.tcl, 17 finish: 2 routing violations in build/me/udr_shim-revb/reports/revb_final_drc.rpt
+
+It exited with 1. On the top of the working build the patch itself found
+four opens in its first report, and one round of routing again cleared them
+(runs/revision-b.rst).
