@@ -189,7 +189,7 @@ A later revision changes the ID in the same way. Every bit that goes from 1 to 0
 Sign-off status
 ---------------
 
-All three builds passed sign-off at both levels in release-1.1, one ``make signoff`` on a clean checkout of commit 07bd416. Flat timing across the hierarchy, with the parasitics read ahead of the constraints as sign-off reads them, is met in the frozen build by 56 ps of setup at SS and 11 ps of hold at FF, in the ECO build by 23 ps and 12 ps, and in the 900 MHz grade at 1.111 ns by 6 ps and 10 ps. Release-1.0 read the constraints first and gave 43 ps of setup for the frozen build.
+All four builds passed sign-off at both levels in release-1.2, one ``make signoff`` on a clean checkout of commit a2e8735. Flat timing across the hierarchy, with the parasitics read ahead of the constraints as sign-off reads them, is met in the frozen build by 56 ps of setup at SS and 11 ps of hold at FF, in the ECO build by 23 ps and 12 ps, in the 900 MHz grade (revision A) at 1.111 ns by 6 ps and 10 ps, and in revision B by 5.8 ps and 11 ps. Release-1.0 read the constraints first and gave 43 ps of setup for the frozen build.
 
 The following are not covered by sign-off in any build.
 

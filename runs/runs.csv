@@ -110,3 +110,11 @@ release-1.1,udr_shard,signoff (ECO),39.5,0.0,25.5,not run,0,2182.2,15361
 release-1.1,udr_shim,signoff (ECO),13.6,0.0,12.2,not run,0,4799.9,27627
 release-1.1,udr_shard,signoff (900 MHz grade),7.5,0.0,8.9,not run,0,1967.1,11952
 release-1.1,udr_shim,signoff (900 MHz grade),6.4,0.0,10.1,not run,0,4722.0,26519
+release-1.2,udr_shard,signoff,131.5,0.0,25.0,6,0,1961.0,14480
+release-1.2,udr_shim,signoff,25.7,0.0,10.6,not run,0,4603.7,27245
+release-1.2,udr_shard,signoff (ECO),39.5,0.0,25.5,not run,0,2182.2,15361
+release-1.2,udr_shim,signoff (ECO),13.6,0.0,12.2,not run,0,4799.9,27627
+release-1.2,udr_shard,signoff (revision A),7.2,0.0,8.9,not run,0,2003.4,12332
+release-1.2,udr_shim,signoff (revision A),6.0,0.0,10.0,not run,0,4800.7,27338
+release-1.2,udr_shard,signoff (revision B),6.3,0.0,8.9,not run,0,2003.4,12332
+release-1.2,udr_shim,signoff (revision B),6.0,0.0,11.0,not run,0,4800.7,27338

@@ -21,18 +21,35 @@ udr_shard-900,bench_send_latency_cycles,9
 udr_shard-900,bench_send_rate_pct,100
 udr_shard-900,bench_workload_end_ns,9781.2
 udr_shard-900,bench_workload_start_ns,885.2
-udr_shard-900,cell_area_um2,1967.06
+udr_shard-900,cell_area_um2,2003.35
 udr_shard-900,core_area_um2,15250.9
 udr_shard-900,die_area_um2,15250.9
 udr_shard-900,excepted_endpoints,0
 udr_shard-900,exceptions,2
 udr_shard-900,hold_slack_ns,0.00886
 udr_shard-900,period_ns,1.111
-udr_shard-900,power_mw,25.4033
-udr_shard-900,setup_slack_ns,0.007489
+udr_shard-900,power_mw,25.4036
+udr_shard-900,setup_slack_ns,0.007157
 udr_shard-900,synth_cells,9774
 udr_shard-900,timed_endpoints,12686
-udr_shard-900,wire_length_um,146926
+udr_shard-900,wire_length_um,147157
+udr_shard-900b,bench_ack_rate_pct,100
+udr_shard-900b,bench_send_latency_cycles,9
+udr_shard-900b,bench_send_rate_pct,100
+udr_shard-900b,bench_workload_end_ns,9781.2
+udr_shard-900b,bench_workload_start_ns,885.2
+udr_shard-900b,cell_area_um2,2003.35
+udr_shard-900b,core_area_um2,15250.9
+udr_shard-900b,die_area_um2,15250.9
+udr_shard-900b,excepted_endpoints,0
+udr_shard-900b,exceptions,2
+udr_shard-900b,hold_slack_ns,0.008878
+udr_shard-900b,period_ns,1.111
+udr_shard-900b,power_mw,25.4055
+udr_shard-900b,setup_slack_ns,0.006336
+udr_shard-900b,synth_cells,9772
+udr_shard-900b,timed_endpoints,12686
+udr_shard-900b,wire_length_um,147972
 udr_shard-eco,bench_ack_rate_pct,100
 udr_shard-eco,bench_send_latency_cycles,9
 udr_shard-eco,bench_send_rate_pct,100
@@ -73,19 +90,37 @@ udr_shim-900,bench_send_latency_cycles,9
 udr_shim-900,bench_send_rate_pct,100
 udr_shim-900,bench_workload_end_ns,9781.2
 udr_shim-900,bench_workload_start_ns,885.2
-udr_shim-900,cell_area_um2,4722.02
+udr_shim-900,cell_area_um2,4800.73
 udr_shim-900,core_area_um2,168545
 udr_shim-900,die_area_um2,168545
 udr_shim-900,excepted_endpoints,665
 udr_shim-900,exceptions,15
-udr_shim-900,hold_slack_ns,0.010079
+udr_shim-900,hold_slack_ns,0.010044
 udr_shim-900,max_delays_ns,11.111
 udr_shim-900,period_ns,1.111
-udr_shim-900,power_mw,211.152
-udr_shim-900,setup_slack_ns,0.00642
+udr_shim-900,power_mw,211.158
+udr_shim-900,setup_slack_ns,0.005993
 udr_shim-900,synth_cells,18596
 udr_shim-900,timed_endpoints,33647
-udr_shim-900,wire_length_um,633360
+udr_shim-900,wire_length_um,633729
+udr_shim-900b,bench_ack_rate_pct,100
+udr_shim-900b,bench_send_latency_cycles,9
+udr_shim-900b,bench_send_rate_pct,100
+udr_shim-900b,bench_workload_end_ns,9781.2
+udr_shim-900b,bench_workload_start_ns,885.2
+udr_shim-900b,cell_area_um2,4800.73
+udr_shim-900b,core_area_um2,168545
+udr_shim-900b,die_area_um2,168545
+udr_shim-900b,excepted_endpoints,665
+udr_shim-900b,exceptions,15
+udr_shim-900b,hold_slack_ns,0.011003
+udr_shim-900b,max_delays_ns,11.111
+udr_shim-900b,period_ns,1.111
+udr_shim-900b,power_mw,211.174
+udr_shim-900b,setup_slack_ns,0.005993
+udr_shim-900b,synth_cells,18422
+udr_shim-900b,timed_endpoints,33647
+udr_shim-900b,wire_length_um,633731
 udr_shim-eco,bench_ack_rate_pct,100
 udr_shim-eco,bench_send_latency_cycles,9
 udr_shim-eco,bench_send_rate_pct,100
