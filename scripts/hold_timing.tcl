@@ -75,11 +75,13 @@ foreach vt {RVT LVT SLVT} {
     set text [read $source]
     close $source
     set copy $out/liberty/asap7sc7p5t_SEQ_${vt}_${corner}.lib
+    # Sessions of one level at one corner run side by side, so each writes
+    # its own temporary copy.
     if {![file exists $copy]} {
-        set file [open $copy.$level w]
+        set file [open $copy.[pid] w]
         puts -nonewline $file [string map [list {when : "(ENA) + (!ENA * SE)";} {}] $text]
         close $file
-        file rename -force $copy.$level $copy
+        file rename -force $copy.[pid] $copy
     }
     read_liberty $copy
 }
