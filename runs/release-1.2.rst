@@ -19,7 +19,15 @@ left on device``, and ``targets-revb``, ``hold-report-revb`` and the hand-off
 failed after it for want of its report. Old build folders of earlier
 releases were deleted, and those four steps were run again, in order, in
 the same clone and build folder with nothing changed: ``udr_shim-900b``
-(SIGNOFF PASS) and ``targets-revb`` passed; @HOLDHANDOFF@
+(SIGNOFF PASS) and ``targets-revb`` passed; ``hold-report-revb`` stopped on a race of
+two of its sessions over one temporary Liberty copy (``error renaming
+.../asap7sc7p5t_SEQ_SLVT_FF.lib.shard``), fixed for later runs in commit
+after this release, and passed when ``make -j 4 hold-report-revb`` was run
+once more in the same folder, with the sessions already done kept. The
+hand-off then passed for all four builds: 172 files each for the frozen and
+ECO builds and 176 each for the grade and revision B, with the chain checks,
+the plain-constraint checks and the model checks. Revision B's hold report
+counts 510 hold cells in the shard and 1,212 at the top, as revision A.
 
 Every other step passed: the six sign-offs of the frozen, ECO and grade
 builds and ``udr_shard-900b``, ``targets``, ``frozen-outline-check``,
