@@ -21,8 +21,8 @@ releases were deleted, and those four steps were run again, in order, in
 the same clone and build folder with nothing changed: ``udr_shim-900b``
 (SIGNOFF PASS) and ``targets-revb`` passed; ``hold-report-revb`` stopped on a race of
 two of its sessions over one temporary Liberty copy (``error renaming
-.../asap7sc7p5t_SEQ_SLVT_FF.lib.shard``), fixed for later runs in commit
-after this release, and passed when ``make -j 4 hold-report-revb`` was run
+.../asap7sc7p5t_SEQ_SLVT_FF.lib.shard``), fixed for later runs by commit
+b535698, and passed when ``make -j 4 hold-report-revb`` was run
 once more in the same folder, with the sessions already done kept. The
 hand-off then passed for all four builds: 172 files each for the frozen and
 ECO builds and 176 each for the grade and revision B, with the chain checks,
