@@ -219,3 +219,33 @@ acknowledgment with progress on a way at count 15                     the count 
 RETRY_LIMIT lowered from 15 under a way at count 15                   the way is dropped at its next expiry without a retransmit, and GIVEUPS counts it
 RETRY_LIMIT written while a sweep is in flight                        that sweep may apply the old value in part, as the specification states in section Revision B
 ===================================================================== ===============================================================================================
+
+Revision C
+----------
+
+Revision C is seen at the ports as revision B, except for ID and the cases below, in which the deadline of a way at count 15 matters.
+
+========= ================ ====== ====== ============= ========================================================
+offset    name             access bits   reset         meaning
+========= ================ ====== ====== ============= ========================================================
+0x030     ID               ro     [31:0] 0x5544_5203   block identifier
+========= ================ ====== ====== ============= ========================================================
+
+===================================================================== ===============================================================================================
+case                                                                  outcome
+===================================================================== ===============================================================================================
+a way expires at RETRY_LIMIT 15 with a count of 15                    retransmit of ``(key, oldest)``, counted in RETRANSMITS and not in GIVEUPS. The count stays at 15,
+                                                                      and the deadline is armed again at ``now + TIMEOUT``, as for a way below the limit
+a way at RETRY_LIMIT 15 that is never acknowledged                    retransmitted once at the first visit of its set after each deadline, with no pause. Consecutive
+                                                                      retransmits lie at least TIMEOUT ticks and at most TIMEOUT ticks and one sweep round apart,
+                                                                      with TIMEOUT as it was at the earlier one
+four ways of one set at RETRY_LIMIT 15, none ever acknowledged        no way is idle, so every new key on that set gets NO_ENTRY. Each way is retransmitted as in the
+                                                                      row above
+RETRY_LIMIT lowered from 15 under a way at count 15                   the way is dropped at its next expiry without a retransmit, however many expiries it had at 15,
+                                                                      and GIVEUPS counts it
+RETRY_LIMIT raised to 15 while a sweep is in flight                   a way that the sweep keeps has its deadline armed again and keeps its count, as the
+                                                                      specification states in section Revision B
+a way at count 15 expires while an acknowledgment for it is in flight as for any way: a retransmit of the old ``oldest`` and then the acknowledgment, or the
+                                                                      acknowledgment first and no retransmit when it made progress. The deadline is the one that the
+                                                                      later of the two armed
+===================================================================== ===============================================================================================

@@ -437,7 +437,7 @@ signal              value in the update stage
 
 A kept way is written back valid, with its count at 15 and its deadline not armed again. ``retransmit`` loads the retransmit staging queue and gives the sweep's retransmit count, which returns the unused retransmit credits, and ``giveup`` gives the GIVEUPS count. A way with count below the limit takes the retransmit path as before, with its count incremented and its deadline armed again.
 
-Because the deadline of a kept way stays where its 15th retransmit armed it, the way is due only while that deadline lies 0 to 2,047 ticks in the past (section Timestamp and sweeper). It is retransmitted at every visit of its set for 2,048 ticks and then not for 2,048 ticks, and so on. At the default TICK and SWEEP_INTERVAL a round is 19 ticks, so a kept way is retransmitted in about 106 rounds in a row and then left alone for as long. An acknowledgment with progress clears the count and arms the deadline as for any way. A kept way never goes idle, so it never ages out and is never evicted.
+Because the deadline of a kept way stays where its 15th retransmit armed it, the way is due only while that deadline lies 0 to 2,047 ticks in the past (section Timestamp and sweeper). It is retransmitted at every visit of its set for 2,048 ticks and then not for 2,048 ticks, and so on. At the default TICK and SWEEP_INTERVAL a round is 19 ticks, so a kept way is retransmitted in about 106 rounds in a row and then left alone for as long. An acknowledgment with progress clears the count and arms the deadline as for any way. A kept way never goes idle, so it never ages out and is never evicted. Revision C arms the deadline of a kept way again at each retransmit (section Revision C).
 
 Synthesis of the patched RTL gives a shard of 9,776 cells against 9,778 for the released RTL, with the same 2,765 registers, and a top of 18,430 cells against 18,604. The layout does not take these netlists: it builds the change from spare gates (section Metal-only change), and sign-off proves the result equal to them.
 
@@ -481,6 +481,8 @@ The compare stage reads RETRY_LIMIT in its cycle and the update stage reads it o
 
 Each is the outcome under one of the two values, except that the last way keeps its count and deadline for that one visit. Every later visit uses the new value. The testbench writes RETRY_LIMIT only while sweeps are stopped (CTRL.sweep_enable at 0).
 
+In revision C the last way has its deadline armed again, as under 15, so only its count differs from the outcome under 15. The first two cases are unchanged.
+
 Message model
 ~~~~~~~~~~~~~
 
@@ -497,6 +499,46 @@ The patched testbench follows the revision. Its reference model retransmits a du
 * RETRY_LIMIT raised back to 15, a way retransmitted 16 times, then an acknowledgment with progress and RETRY_LIMIT 2. Exactly two retransmits follow, a round apart, before the way is dropped.
 
 RETRANSMITS and GIVEUPS are compared with the reference model before the limit is lowered and at the end of the run. The APB run reads the new ID.
+
+Revision C
+----------
+
+Revision C is a second metal-only change of function, made on revision B's layout. Everything that holds for revision B holds for revision C, with two changes:
+
+* ID reads 0x5544_5203.
+* A kept way has its deadline armed again at each retransmit, at ``now + timeout`` with the ``now`` that the compare stage read, as any retransmitted way has. It is retransmitted once at the first visit of its set after each deadline, for as long as it is not acknowledged, with no pause, and its count stays at 15.
+
+Consecutive retransmits of a kept way therefore lie at least TIMEOUT ticks and at most TIMEOUT ticks and one sweep round apart, with TIMEOUT as it was at the earlier retransmit. At the default TICK, SWEEP_INTERVAL and TIMEOUT (a round of 19.3 ticks, TIMEOUT 100) a kept way is retransmitted every sixth round. A set of four such ways has no idle way, so it still returns NO_ENTRY to every new key. An acknowledgment with progress clears the count and arms the deadline as for any way.
+
+Revision C's RTL and testbench changes are one more patch, which the build applies after revision B's to a copy of its own. Revision B's copy, synthesis and testbench stay as they are.
+
+Update stage
+~~~~~~~~~~~~
+
+The change stays in the update stage, and the compare stage is again left alone. ``kept`` now also loads ``compare_deadline`` into the way's deadline. The kept way does not go through the retransmit branch of the way merge, because that branch also increments the count, which would wrap it from 15 to 0. At RETRY_LIMIT 15 the ports could not tell, since a way retransmits at every expiry whatever its count. A limit lowered to 3 after the 16th, 17th or 18th expiry, however, would find a count of 0, 1 or 2 and retransmit again.
+
+Synthesis of the patched RTL gives a shard of 10,205 cells against revision B's 9,776, with the same 2,765 registers and an area of 6,915 um2 against 6,894, and a top of 18,358 cells. As for revision B, the layout builds the change from spare gates, and sign-off proves the result equal to these netlists.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Revision C's layout is revision B's, with spare gates wired into the logic and the changed nets routed again, under the same rules as revision B's patch. In the shard each way takes an AO21 that ORs the kept condition (a swept give-up at RETRY_LIMIT 15) into the hold select of the deadline's flops, so that they load the new deadline. At the top, revision B's AND2 in front of the port buffer of ``apb_prdata[0]`` gets both inputs on the read data, so bit 0 returns to revision A's value. Bit 1 keeps revision B's AOI22. The spare gates that each changed function takes are listed in the table below.
+
+Message model
+~~~~~~~~~~~~~
+
+The message model's revision B variant, ``messages_revb``, stands for revision C as well, and no variant is added. The model has no time, and its rule for a passing deadline may fire in any state in which the entry has packets outstanding. It therefore already holds every order in which the expiries of a kept way can meet sends, acknowledgments and retransmits, revision B's pattern and revision C's alike. Revision C changes only when the next expiry comes, and after a kept expiry the model's entry (valid, count at the limit, ``oldest``) is the same in both revisions. The spacing of the retransmits and the count that stays at 15 are checked by the testbench.
+
+Tests
+~~~~~
+
+The patched testbench replaces revision B's cases in the sweep run. They run at TICK 8 and SWEEP_INTERVAL 16, which give a round of exactly 512 ticks, and at TIMEOUT 16 until the first way's count reaches 15 and 1,600 after that. Every key of the cases sits at one set index in five shards, so that one sweep reads them all, and rounds are counted in visits of that set after the first two ways were inserted:
+
+* RETRY_LIMIT 15: a way with one packet and one with two, inserted together, a set of four ways one round later, and two more ways two and three rounds later. None is acknowledged. Each is retransmitted once a round until TIMEOUT grows after round 15, once more in round 16, and then every fourth round. Consecutive retransmits of one way lie at least TIMEOUT ticks and at most TIMEOUT ticks and one round apart (revision B's come one round apart), and the first way and the set of four are retransmitted at every expiry for more than 4,096 ticks after their count reached 15.
+* Three new keys into the set of four, right after it is filled, between rounds 25 and 26 (where revision B's set would be silent) and after round 28, return NO_ENTRY.
+* After round 28 the set of four has had 18 expiries and the two later ways 17 and 16. An acknowledgment with progress clears the count of the two-packet way, and TIMEOUT returns to 16 and RETRY_LIMIT is lowered to 3. The two-packet way is retransmitted exactly three more times, a round apart, before it is dropped. No other way is retransmitted again, and each is dropped at its next expiry.
+
+The reference model follows every arming of a deadline (an insertion, a send into an empty window, an acknowledgment with progress and a retransmit), with TIMEOUT as it was and the earliest edge at which it can have happened: the request's acceptance, or 48 edges before the retransmit left ``rtx_*`` (with ``rtx_ready`` high, as in these cases). At RETRY_LIMIT 15 it fails a retransmit that comes before that deadline, counting at most one tick for every TICK cycles and one tick more. RETRANSMITS and GIVEUPS are compared before the limit is lowered and after the ways are dropped, and the APB run reads the new ID. The new cases fail on revision B's RTL and on a copy of revision C's RTL in which the kept way takes the retransmit's increment (the record Project checks seen to fail, section Revision C's sweep run).
 
 Protocol models
 ---------------
