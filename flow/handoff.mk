@@ -41,6 +41,14 @@ HANDOFF_FLAT_revb ?= $(BUILD)/checks/revb/flat_timing-grade
 HANDOFF_SDC_ENV_revb := CLK_PERIOD_PS=1111
 HANDOFF_SPARES_revb := $(BUILD)/checks/spares-revb
 
+HANDOFF_SHARD_revc := $(BUILD)/udr_shard/revc
+HANDOFF_TOP_revc := $(BUILD)/udr_shim/revc
+HANDOFF_SIGNOFF_revc := $(BUILD)/signoff/udr_shard-900c $(BUILD)/signoff/udr_shim-900c
+HANDOFF_KIT_revc := $(BUILD)/kit/asap7
+HANDOFF_FLAT_revc ?= $(BUILD)/checks/revc/flat_timing-grade
+HANDOFF_SDC_ENV_revc := CLK_PERIOD_PS=1111
+HANDOFF_SPARES_revc := $(BUILD)/checks/spares-revc
+
 # CONTENTS
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
@@ -254,22 +262,23 @@ handoff-$(1): $(HANDOFF_WORK)/$(1)/udr_shim.lef \
 	    $(call handoff_files,$(1))
 endef
 
-$(foreach build,frozen eco 900 revb,$(eval $(call handoff_build,$(build))))
+$(foreach build,frozen eco 900 revb revc,$(eval $(call handoff_build,$(build))))
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-900 handoff-revb
+.PHONY: handoff handoff-frozen handoff-eco handoff-900 handoff-revb handoff-revc
 
-handoff: handoff-frozen handoff-eco handoff-900 handoff-revb
+handoff: handoff-frozen handoff-eco handoff-900 handoff-revb handoff-revc
 
 # The grade's builds carry their spare lists.
 handoff-900: spares-report-grade
 handoff-revb: spares-report-revb
+handoff-revc: spares-report-revc
 
 # SCAN CHAINS
 # Every chain of a build, flop by flop, written from the build's final
 # netlists and read back by name in the netlist simulation before the
 # hand-off takes it. Each entry is NAME:FOLDER, the build's hand-off name and
 # its folder under build/udr_shard and build/udr_shim.
-CHAIN_BUILDS := frozen:final eco:eco 900:grade900 revb:revb
+CHAIN_BUILDS := frozen:final eco:eco 900:grade900 revb:revb revc:revc
 CHAIN_INPUTS := scripts/scan_chains.py scripts/scan_shift.py tools/checks.mk $(SRAM_MODEL)
 
 # $(call chain_build,NAME,FOLDER)

@@ -91,8 +91,8 @@ def texts(top, index):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("before", help="GDS of revision A")
-    parser.add_argument("after", help="GDS of revision B")
+    parser.add_argument("before", help="GDS of the earlier layout")
+    parser.add_argument("after", help="GDS of the later layout")
     parser.add_argument("--lyt", required=True, help="the kit's KLayout technology file")
     parser.add_argument("--top", help="top cell, where a file has more than one")
     parser.add_argument("--threads", type=int, default=4)

@@ -119,7 +119,7 @@ def read_lefs(paths):
                     continue
                 if words[0] == "MACRO" and len(words) == 2:
                     macro = words[1]
-                    cells[macro] = {"size": None, "class": "", "inputs": [], "outputs": []}
+                    cells[macro] = {"size": None, "class": "", "inputs": [], "outputs": [], "signals": []}
                 elif macro is None:
                     continue
                 elif words[0] == "CLASS" and pin is None:
@@ -128,13 +128,20 @@ def read_lefs(paths):
                     cells[macro]["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN" and len(words) == 2:
                     pin = words[1]
+                    use = "SIGNAL"
+                    direction = None
                 elif words[0] == "DIRECTION" and pin is not None:
-                    if words[1] == "INPUT":
-                        cells[macro]["inputs"].append(pin)
-                    elif words[1] == "OUTPUT":
-                        cells[macro]["outputs"].append(pin)
+                    direction = words[1]
+                elif words[0] == "USE" and pin is not None:
+                    use = words[1]
                 elif words[0] == "END" and len(words) == 2:
                     if words[1] == pin:
+                        if direction == "INPUT":
+                            cells[macro]["inputs"].append(pin)
+                            if use == "SIGNAL":
+                                cells[macro]["signals"].append(pin)
+                        elif direction == "OUTPUT":
+                            cells[macro]["outputs"].append(pin)
                         pin = None
                     elif words[1] == macro:
                         macro = None
@@ -235,15 +242,17 @@ def find_spares(design, cells):
     return clusters
 
 
-# A spare is used once an input leaves its cluster's tie net or its output
-# drives a net. An input on no net at all is listed, since an unused flop's
+# A spare is used once an input leaves its cluster's tie net for another net
+# or its output drives a net. It is free only while every signal input is
+# still on the tie net and its output drives nothing, which is what a patch
+# may take. An input on no net at all is listed, since an unused flop's
 # clock stays open.
 def classify(design, cells, clusters):
     spares = []
     for cluster_name, cluster in sorted(clusters.items()):
         tie = design["components"][cluster["tie"]]
         spares.append({"name": cluster["tie"], "cluster": cluster_name, "master": tie["master"], "role": "tie",
-                       "used": None, "open": [], "component": tie})
+                       "used": None, "free": None, "open": [], "component": tie})
         for name in sorted(cluster["spares"]):
             component = design["components"][name]
             cell = cells[component["master"]]
@@ -253,8 +262,11 @@ def classify(design, cells, clusters):
             outputs = [design["pins"].get((name, pin)) for pin in cell["outputs"]]
             used = any(net is not None and net != cluster["low"] for net in inputs.values()) \
                 or any(net is not None for net in outputs)
+            free = all(inputs[pin] == cluster["low"] for pin in cell["signals"]) \
+                and not any(net is not None for net in outputs)
             spares.append({"name": name, "cluster": cluster_name, "master": component["master"], "role": "spare",
-                           "used": used, "open": sorted(pin for pin, net in inputs.items() if net is None),
+                           "used": used, "free": free,
+                           "open": sorted(pin for pin, net in inputs.items() if net is None),
                            "component": component})
     return spares
 
@@ -319,13 +331,14 @@ def utilization(design, cells):
 
 def write_list(path, design, spares):
     with open(path, "w") as file:
-        file.write("instance,cluster,cell,x_um,y_um,orientation,used,open_inputs\n")
+        file.write("instance,cluster,cell,x_um,y_um,orientation,used,free,open_inputs\n")
         for spare in spares:
             component = spare["component"]
             used = "tie" if spare["role"] == "tie" else ("yes" if spare["used"] else "no")
+            free = "-" if spare["role"] == "tie" else ("yes" if spare["free"] else "no")
             file.write(f"{spare['name']},{spare['cluster']},{spare['master']},"
                        f"{component['x'] / design['units']:.3f},{component['y'] / design['units']:.3f},"
-                       f"{component['orient']},{used},{' '.join(spare['open'])}\n")
+                       f"{component['orient']},{used},{free},{' '.join(spare['open'])}\n")
 
 
 def summary(level, def_path, design, cells, leakage, spares, clusters):
@@ -341,23 +354,24 @@ def summary(level, def_path, design, cells, leakage, spares, clusters):
 
     by_type = collections.OrderedDict()
     for spare in spares:
-        row = by_type.setdefault(spare["master"], {"role": spare["role"], "count": 0, "used": 0, "all": [],
-                                                   "free": []})
+        row = by_type.setdefault(spare["master"], {"role": spare["role"], "count": 0, "used": 0, "free": 0,
+                                                   "all": [], "free_points": []})
         row["count"] += 1
         point = centre(design, spare["component"], cells)
         row["all"].append(point)
         if spare["role"] == "spare":
             row["used"] += spare["used"]
-            if not spare["used"]:
-                row["free"].append(point)
+            if spare["free"]:
+                row["free"] += 1
+                row["free_points"].append(point)
 
     lines = [f"spare cells of {level} in {def_path}",
              f"{len(clusters)} clusters, {sum(row['count'] for row in by_type.values() if row['role'] == 'spare')} "
              f"spare cells, {len(logic)} logic cells measured",
              "",
-             f"{'type':12} {'count':>5} {'area_um2':>9} {'leak_nW':>9} {'used':>5} {'left':>5} "
-             f"{'worst_um':>9} {'free_um':>9}  farthest logic cell"]
-    totals = {"count": 0, "area": 0.0, "leakage": 0.0, "used": 0}
+             f"{'type':12} {'count':>5} {'area_um2':>9} {'leak_nW':>9} {'used':>5} {'free':>5} "
+             f"{'worst_um':>9} {'free_um':>9}  logic cell farthest from a free spare"]
+    totals = {"count": 0, "area": 0.0, "leakage": 0.0, "used": 0, "free": 0}
     for master, row in sorted(by_type.items(), key=lambda item: (item[1]["role"] == "tie", item[0])):
         width, height = cells[master]["size"]
         area = row["count"] * width * height
@@ -370,25 +384,47 @@ def summary(level, def_path, design, cells, leakage, spares, clusters):
                          f"{'-':>9} {'-':>9}  tie cells, one per cluster")
             continue
         totals["used"] += row["used"]
-        worst, worst_cell = worst_distance(logic, row["all"])
-        free, _ = worst_distance(logic, row["free"])
+        totals["free"] += row["free"]
+        worst, _ = worst_distance(logic, row["all"])
+        free, free_cell = worst_distance(logic, row["free_points"])
         lines.append(f"{short_type(master):12} {row['count']:5d} {area:9.2f} {power:9.2f} {row['used']:5d} "
-                     f"{row['count'] - row['used']:5d} {worst:9.2f} "
-                     f"{'none' if free is None else f'{free:.2f}':>9}  {worst_cell}")
-    spare_count = totals["count"] - len(clusters)
+                     f"{row['free']:5d} {worst:9.2f} "
+                     f"{'none' if free is None else f'{free:.2f}':>9}  {free_cell or 'no free spare left'}")
     lines.append(f"{'total':12} {totals['count']:5d} {totals['area']:9.2f} {totals['leakage']:9.2f} "
-                 f"{totals['used']:5d} {spare_count - totals['used']:5d}")
+                 f"{totals['used']:5d} {totals['free']:5d}")
 
     occupied, core = utilization(design, cells)
     lines += ["",
               f"utilization with spares: {100.0 * occupied / core:.2f}% of {core:.0f} um2 core "
               f"(without them {100.0 * (occupied - totals['area']) / core:.2f}%)",
-              f"worst_um is the farthest any logic cell lies from a spare of the type, free_um from one still "
-              f"unused; both centre to centre"]
+              "worst_um is the farthest any logic cell lies from a spare of the type, free_um from a free one; "
+              "both centre to centre",
+              "a free spare has every signal input on its cluster's tie net and drives nothing"]
+
+    # CLUSTERS WITHOUT A TYPE
+    spent = collections.defaultdict(list)
+    for cluster_name in sorted(clusters):
+        members = collections.Counter()
+        free = collections.Counter()
+        for spare in spares:
+            if spare["cluster"] == cluster_name and spare["role"] == "spare":
+                members[spare["master"]] += 1
+                free[spare["master"]] += spare["free"]
+        for master in sorted(members):
+            if not free[master]:
+                spent[cluster_name].append(f"{short_type(master)} ({members[master]})")
+    lines += ["", f"clusters with a type that has no free spare left: {len(spent)}"]
+    lines += [f"  {cluster_name} {', '.join(types)}" for cluster_name, types in sorted(spent.items())]
+
     used = [spare for spare in spares if spare["used"]]
     if used:
         lines += ["", f"used spares: {len(used)}"]
         lines += [f"  {spare['name']} {short_type(spare['master'])}" for spare in used]
+    lost = [spare for spare in spares if spare["role"] == "spare" and not spare["used"] and not spare["free"]]
+    if lost:
+        lines += ["", f"spares neither used nor free: {len(lost)}"]
+        lines += [f"  {spare['name']} {short_type(spare['master'])} open {' '.join(spare['open']) or 'none'}"
+                  for spare in lost]
     floating = [spare for spare in spares if spare["used"] and spare["open"]]
     if floating:
         lines += ["", "used spares with open inputs:"]
@@ -397,18 +433,22 @@ def summary(level, def_path, design, cells, leakage, spares, clusters):
 
 
 # RECORD OF THE PATCH
-def compare_record(path, spares):
+# Each revision's patch records only the spares that it took, so a later
+# revision is compared with the records of every patch up to it.
+def compare_record(paths, spares):
     recorded = set()
-    with open_text(path) as file:
-        for line in file:
-            if line.strip():
-                recorded.add(line.split()[0])
+    for path in paths:
+        with open_text(path) as file:
+            for line in file:
+                if line.strip():
+                    recorded.add(line.split()[0])
     found = {spare["name"] for spare in spares if spare["used"]}
+    names = " and ".join(paths)
     if recorded != found:
-        fail(f"used spares differ from {path}: {len(found - recorded)} used but not recorded "
+        fail(f"used spares differ from {names}: {len(found - recorded)} used but not recorded "
              f"{sorted(found - recorded)[:5]}, {len(recorded - found)} recorded but not used "
              f"{sorted(recorded - found)[:5]}")
-    print(f"PASS  used spares as recorded in {path}: {len(found)}")
+    print(f"PASS  used spares as recorded in {names}: {len(found)}")
 
 
 def main():
@@ -419,7 +459,8 @@ def main():
     parser.add_argument("--liberty", action="append", default=[], help="TT Liberty files")
     parser.add_argument("--list", required=True, help="spare list to write (CSV)")
     parser.add_argument("--summary", required=True, help="summary to write")
-    parser.add_argument("--used-record", help="spares that the patch reports as used")
+    parser.add_argument("--used-record", action="append", default=[],
+                        help="spares that a patch reports as used, once for each patch")
     args = parser.parse_args()
     if not args.lef or not args.liberty:
         fail("give the cell LEFs and the TT Liberty files")

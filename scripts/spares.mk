@@ -1,16 +1,21 @@
 # SPARE CELLS
 # Spare lists and summaries of revision A (the 900 MHz grade with its spare
-# clusters) and revision B, pictures with the spares marked, and the masks
-# that revision B changes. Each build is named by its folders, and each
-# file by its own variable, so that another build can be named on the
-# command line. The folders come from flow/grade.mk and flow/revb.mk and
-# expand when a recipe runs. Nothing is built here: a missing input fails.
+# clusters) and revisions B and C, pictures with the spares marked, and the
+# masks that revisions B and C change. Each build is named by its folders, and
+# each file by its own variable, so that another build can be named on the
+# command line. The folders come from flow/grade.mk, flow/revb.mk and
+# flow/revc.mk and expand when a recipe runs. Nothing is built here: a
+# missing input fails.
 SPARES_GRADE_SHARD = $(SHARD_GRADE)
 SPARES_GRADE_TOP = $(TOP_GRADE)
 SPARES_REVB_SHARD = $(SHARD_REVB)
 SPARES_REVB_TOP = $(TOP_REVB)
 SPARES_REVB_SHARD_WORK = $(SHARD_REVB_WORK)
 SPARES_REVB_TOP_WORK = $(TOP_REVB_WORK)
+SPARES_REVC_SHARD = $(SHARD_REVC)
+SPARES_REVC_TOP = $(TOP_REVC)
+SPARES_REVC_SHARD_WORK = $(SHARD_REVC_WORK)
+SPARES_REVC_TOP_WORK = $(TOP_REVC_WORK)
 
 SPARES_GRADE_SHARD_DEF = $(SPARES_GRADE_SHARD)/udr_shard.def
 SPARES_GRADE_TOP_DEF = $(SPARES_GRADE_TOP)/udr_shim.def
@@ -26,6 +31,15 @@ SPARES_REVB_SHARD_RECORD = $(SPARES_REVB_SHARD_WORK)/spares_used.txt
 SPARES_REVB_TOP_RECORD = $(SPARES_REVB_TOP_WORK)/spares_used.txt
 SPARES_REVB_SHARD_CHECK = --used-record $(SPARES_REVB_SHARD_RECORD)
 SPARES_REVB_TOP_CHECK = --used-record $(SPARES_REVB_TOP_RECORD)
+SPARES_REVC_SHARD_DEF = $(SPARES_REVC_SHARD)/udr_shard.def
+SPARES_REVC_TOP_DEF = $(SPARES_REVC_TOP)/udr_shim.def
+SPARES_REVC_SHARD_LEF = $(SPARES_REVC_SHARD)/udr_shard.lef
+SPARES_REVC_SHARD_GDS = $(SPARES_REVC_SHARD)/udr_shard.gds
+SPARES_REVC_TOP_GDS = $(SPARES_REVC_TOP)/udr_shim.gds
+SPARES_REVC_SHARD_RECORD = $(SPARES_REVC_SHARD_WORK)/spares_used.txt
+SPARES_REVC_TOP_RECORD = $(SPARES_REVC_TOP_WORK)/spares_used.txt
+SPARES_REVC_SHARD_CHECK = $(SPARES_REVB_SHARD_CHECK) --used-record $(SPARES_REVC_SHARD_RECORD)
+SPARES_REVC_TOP_CHECK = $(SPARES_REVB_TOP_CHECK) --used-record $(SPARES_REVC_TOP_RECORD)
 
 # KIT
 # The updated kit's cells, with leakage from its typical libraries.
@@ -59,7 +73,8 @@ env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SPARES_PICTURE_LEFS) $(4)" PICTURE
 test -s $(3)/$(1).spares.png || { tail -20 $(3)/$(1).picture.log; exit 1; }
 endef
 
-.PHONY: spares-report-grade spares-report-revb spares-pictures-grade spares-pictures-revb masks-revb
+.PHONY: spares-report-grade spares-report-revb spares-report-revc spares-pictures-grade spares-pictures-revb \
+    spares-pictures-revc masks-revb masks-revc
 
 # REPORTS
 spares-report-grade:
@@ -76,6 +91,14 @@ spares-report-revb:
 	$(call spare_report,udr_shard,$(SPARES_REVB_SHARD_DEF),$(CHECKS)/spares-revb,,$(SPARES_REVB_SHARD_CHECK))
 	$(call spare_report,udr_shim,$(SPARES_REVB_TOP_DEF),$(CHECKS)/spares-revb,$(SPARES_REVB_SHARD_LEF),$(SPARES_REVB_TOP_CHECK))
 
+# Revision C's patch records only the spares that it took, so its layout
+# must show those of both patches used.
+spares-report-revc:
+	rm -rf $(CHECKS)/spares-revc
+	mkdir -p $(CHECKS)/spares-revc
+	$(call spare_report,udr_shard,$(SPARES_REVC_SHARD_DEF),$(CHECKS)/spares-revc,,$(SPARES_REVC_SHARD_CHECK))
+	$(call spare_report,udr_shim,$(SPARES_REVC_TOP_DEF),$(CHECKS)/spares-revc,$(SPARES_REVC_SHARD_LEF),$(SPARES_REVC_TOP_CHECK))
+
 # PICTURES
 spares-pictures-grade: spares-report-grade
 	$(call spare_picture,udr_shard,$(SPARES_GRADE_SHARD_DEF),$(CHECKS)/spares-grade)
@@ -84,6 +107,10 @@ spares-pictures-grade: spares-report-grade
 spares-pictures-revb: spares-report-revb
 	$(call spare_picture,udr_shard,$(SPARES_REVB_SHARD_DEF),$(CHECKS)/spares-revb)
 	$(call spare_picture,udr_shim,$(SPARES_REVB_TOP_DEF),$(CHECKS)/spares-revb,$(SPARES_REVB_SHARD_LEF))
+
+spares-pictures-revc: spares-report-revc
+	$(call spare_picture,udr_shard,$(SPARES_REVC_SHARD_DEF),$(CHECKS)/spares-revc)
+	$(call spare_picture,udr_shim,$(SPARES_REVC_TOP_DEF),$(CHECKS)/spares-revc,$(SPARES_REVC_SHARD_LEF))
 
 # MASKS
 # Both levels are compared even when the first fails, and the target fails
@@ -96,4 +123,21 @@ masks-revb:
 	    --threads $(THREADS) --out $(CHECKS)/masks-revb/udr_shard.txt || status=1; \
 	$(PYTHON_EXE) scripts/mask_diff.py $(SPARES_GRADE_TOP_GDS) $(SPARES_REVB_TOP_GDS) --lyt $(SPARES_LYT) \
 	    --threads $(THREADS) --out $(CHECKS)/masks-revb/udr_shim.txt || status=1; \
+	exit $$status
+
+# Revision C against revision B, whose masks a chip on revision B has, and
+# against revision A, whose base layers both revisions keep.
+# $(call mask_compare,BEFORE GDS,AFTER GDS,REPORT)
+define mask_compare
+$(PYTHON_EXE) scripts/mask_diff.py $(1) $(2) --lyt $(SPARES_LYT) --threads $(THREADS) --out $(3)
+endef
+
+masks-revc:
+	rm -rf $(CHECKS)/masks-revc
+	mkdir -p $(CHECKS)/masks-revc
+	status=0; \
+	$(call mask_compare,$(SPARES_REVB_SHARD_GDS),$(SPARES_REVC_SHARD_GDS),$(CHECKS)/masks-revc/udr_shard-revb.txt) || status=1; \
+	$(call mask_compare,$(SPARES_REVB_TOP_GDS),$(SPARES_REVC_TOP_GDS),$(CHECKS)/masks-revc/udr_shim-revb.txt) || status=1; \
+	$(call mask_compare,$(SPARES_GRADE_SHARD_GDS),$(SPARES_REVC_SHARD_GDS),$(CHECKS)/masks-revc/udr_shard-reva.txt) || status=1; \
+	$(call mask_compare,$(SPARES_GRADE_TOP_GDS),$(SPARES_REVC_TOP_GDS),$(CHECKS)/masks-revc/udr_shim-reva.txt) || status=1; \
 	exit $$status
