@@ -69,6 +69,8 @@ include tools/tools.mk
 -include scripts/hold.mk
 -include eco/revision_b.mk
 -include flow/revb.mk
+-include eco/revision_c.mk
+-include flow/revc.mk
 -include scripts/spares.mk
 
 SHARD_PLACED_DEF ?= $(BUILD)/udr_shard/place/udr_shard.def
@@ -139,7 +141,10 @@ ci:
 	$(SIGNOFF_RUN) signoff/udr_shim_900.toml --only lock,design,bench --out $(BUILD)/signoff-ci/udr_shim-900
 	$(MAKE) revb-src
 	$(SIGNOFF_RUN) signoff/udr_shim_900b.toml --only lock,design,bench --out $(BUILD)/signoff-ci/udr_shim-900b
-	$(MAKE) mutant-proofs
+	$(MAKE) revc-src
+	$(SIGNOFF_RUN) signoff/udr_shard_900c.toml --only lock,design --out $(BUILD)/signoff-ci/udr_shard-900c
+	$(SIGNOFF_RUN) signoff/udr_shim_900c.toml --only lock,design,bench --out $(BUILD)/signoff-ci/udr_shim-900c
+	$(MAKE) -j 3 --output-sync=target mutant-proofs mutant-proofs-revb mutant-proofs-revc
 	$(MAKE) place-shard
 	$(MAKE) equiv-shard
 	$(MAKE) synth-top views-shard
@@ -168,8 +173,14 @@ GRADE_STEPS := \
 REVB_STEPS := \
     "$(SIGNOFF_RUN) signoff/udr_shard_900b.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shard-900b" \
     "$(SIGNOFF_RUN) signoff/udr_shim_900b.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shim-900b" \
-    "$(MAKE) targets-revb" "$(MAKE) -j 4 hold-report-revb" \
-    "$(MAKE) spares-pictures-grade spares-pictures-revb" "$(MAKE) handoff"
+    "$(MAKE) targets-revb" "$(MAKE) -j 4 hold-report-revb" "$(MAKE) mutant-proofs-revb" \
+    "$(MAKE) spares-pictures-grade spares-pictures-revb"
+REVC_STEPS := \
+    "$(SIGNOFF_RUN) signoff/udr_shard_900c.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shard-900c" \
+    "$(SIGNOFF_RUN) signoff/udr_shim_900c.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shim-900c" \
+    "$(MAKE) targets-revc" "$(MAKE) -j 4 hold-report-revc" "$(MAKE) mutant-proofs-revc" \
+    "$(MAKE) spares-pictures-revc" "$(MAKE) handoff"
+RELEASE_STEPS := "$(MAKE) defs-check-rel12"
 
 # $(call run_steps,STEPS)
 define run_steps
@@ -182,17 +193,40 @@ for step in "$${failed[@]}"; do echo "FAILED: $$step"; done; \
 test $${#failed[@]} -eq 0
 endef
 
+# DISK
+# A run that fills the disk stops in its last sign-off, so signoff checks the
+# free space of the build folder's file system before it starts.
+# SIGNOFF_DISK_GB is in GiB. DISK_SAMPLES=FILE has the run record the size of
+# build/ and the free space every DISK_SAMPLE_SECONDS, with the peak in
+# FILE.peak once the run ends.
+SIGNOFF_DISK_GB ?= 60
+DISK_SAMPLES ?=
+DISK_SAMPLE_SECONDS ?= 30
+
+define disk_check
+mkdir -p $(BUILD)/
+free_kb=$$(df -Pk $(BUILD)/ | awk 'NR == 2 {print $$4}'); \
+test $$free_kb -ge $$(( $(SIGNOFF_DISK_GB) * 1048576 )) || { \
+    printf 'FAIL  $@ needs %s GB free for build/ (%s), and %s GB are free\n' \
+        $(SIGNOFF_DISK_GB) "$$(readlink -f $(BUILD))" $$(( free_kb / 1048576 )); \
+    exit 1; }
+$(if $(DISK_SAMPLES),scripts/disk_sample.sh $(BUILD) $(DISK_SAMPLES) $(DISK_SAMPLE_SECONDS) $$PPID >/dev/null 2>&1 &)
+endef
+
 # signoff-frozen stops at the stock-kit build. signoff goes on to the
 # kit-update ECO on the frozen final databases, the 900 MHz grade on the ECO
 # build's databases (revision A), revision B's metal-only change on the
-# grade's, their sign-off and the hand-off of all four builds.
+# grade's, revision C's on revision B's, their sign-off and the hand-off of
+# all five builds.
 signoff-frozen:
 	$(MAKE) gds-shard gds-top equiv-shard xcheck banned-cells scan-shift
 	$(call run_steps,$(FROZEN_STEPS))
 
 signoff:
+	$(disk_check)
 	$(MAKE) gds-shard gds-top equiv-shard xcheck banned-cells scan-shift
 	$(MAKE) kit-update gds-eco eco-shard
 	$(MAKE) gds-grade grade-shard
 	$(MAKE) revb-src synth-revb gds-revb revb-shard
-	$(call run_steps,$(FROZEN_STEPS) $(ECO_STEPS) $(GRADE_STEPS) $(REVB_STEPS))
+	$(MAKE) revc-src synth-revc gds-revc revc-shard
+	$(call run_steps,$(FROZEN_STEPS) $(ECO_STEPS) $(GRADE_STEPS) $(REVB_STEPS) $(REVC_STEPS) $(RELEASE_STEPS))

@@ -347,3 +347,140 @@ router had left two pins open (working build, 2026-12-25):
 It exited with 1. On the top of the working build the patch itself found
 four opens in its first report, and one round of routing again cleared them
 (runs/revision-b.rst).
+
+Free disk at the start of sign-off
+----------------------------------
+
+``make signoff`` checks the free space of build/'s file system before it
+builds anything. It was run in the working build folder, which had 40 GB
+free, once with a figure far above any disk and once with the provisional
+60 GB. Both stopped at the check with exit code 2:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_DISK_GB=100000
+   FAIL  signoff needs 100000 GB free for build/ (/var/cache/udr-build), and 40 GB are free
+   make signoff
+   FAIL  signoff needs 60 GB free for build/ (/var/cache/udr-build), and 40 GB are free
+
+The passing side was run through a scratch target with the same check and
+``SIGNOFF_DISK_GB=1``, ``DISK_SAMPLES`` set and a 7 s recipe. It went on, and
+the sampler wrote five samples and ended by itself after the target did
+(``disk: build peak 52.9 GB at 17:14:34, least free 40.6 GB``).
+
+Release 1.2's DEFs
+------------------
+
+``make defs-check-rel12`` passed on the working build folder (8 DEFs). It
+was then pointed at a scratch folder that links the same eight DEFs, with
+one of them replaced by a copy in which revision B's shard has
+``spare_c00_and2_1`` moved 54 DEF units east, and a second time with the
+ECO top's DEF removed as well::
+
+   sed '51654s/( 24516 45360 ) N ;/( 24570 45360 ) N ;/' udr_shard/revb/udr_shard.def > B/udr_shard/revb/udr_shard.def
+   make defs-check-rel12 REL12_DEFS_BUILD=B
+
+.. code-block:: text
+
+   moved    udr_shard/revb/udr_shard.def: FAILED
+            sha256sum: WARNING: 1 computed checksum did NOT match
+   removed  udr_shim/eco/udr_shim.def: FAILED open or read
+            sha256sum: WARNING: 1 listed file could not be read
+
+Both exited with 2.
+
+Free spares
+-----------
+
+A spare now counts as free only while every signal input is on its
+cluster's tie net and its output drives nothing. In a copy of revision B's
+shard DEF, pin B of ``spare_c05_and2_1`` was taken off the tie net, and a
+second record naming ``spare_c07_nand2_1``, which no patch took, was given
+beside revision B's::
+
+   sed '372372s/ ( spare_c05_and2_1 B )//' udr_shard/revb/udr_shard.def > B/udr_shard.open_input.def
+   make spares-report-revb CHECKS=B SPARES_REVB_SHARD_DEF=B/udr_shard.open_input.def \
+       SPARES_REVB_SHARD_CHECK="--used-record udr_shard/revb-work/spares_used.txt --used-record B/spares_used.extra.txt"
+
+.. code-block:: text
+
+   AND2x2          19      1.66      2.85     0    18     19.71     26.01  _14915_
+   spares neither used nor free: 1
+     spare_c05_and2_1 AND2x2 open B
+   FAIL  used spares differ from .../revb-work/spares_used.txt and B/spares_used.extra.txt: 0 used but not recorded [],
+         1 recorded but not used ['spare_c07_nand2_1']
+
+The AND2 with an open input leaves the free count (18 of 19) and moves the
+farthest cell from a free AND2 from 19.71 to 26.01 um, and the two records
+together fail with exit code 2.
+
+Revision C's sweep run
+----------------------
+
+``make bench-revc-bad`` runs revision C's bench on two bad copies in
+build/revc-bad and passes only when the sweep run fails on both. Each copy
+has revision C's testbench, a design file that reads the copy, and the
+configuration of udr_shim-900c with only its design changed, and runs
+``signoff run --only design,bench`` into a folder of its own.
+
+=========  ==========================================================  ==========  ====================================
+copy       fault put in                                                sweep run   other runs
+=========  ==========================================================  ==========  ====================================
+revb-rtl   revision B's RTL                                            fail, 23    apb, reset_core and reset_crossing
+                                                                       errors      fail on ID 0x5544_5202
+increment  revision C's RTL with the kept way sent through the         fail, 19    pass
+           retransmit branch (``if (sweep && retransmit[way])``)       errors
+=========  ==========================================================  ==========  ====================================
+
+.. code-block:: text
+
+   revb-rtl   ERROR model: retransmit of key bcd2b6 at edge 92337: at most 519 ticks after its deadline
+              was armed at edge 88191 or later, TIMEOUT 1600
+              ERROR ... RETRY_LIMIT 15: key bcd2b6 retransmit 17 came 4098 cycles after the one before,
+              TIMEOUT 1600 at 8 cycles a tick
+              ERROR ... RETRY_LIMIT 15, full set: key 52d55f retransmitted 15 times, expected 18
+              ERROR ... RETRY_LIMIT 15: key bcd2b6 was not retransmitted for more than 4096 ticks after
+              its count reached 15
+   increment  ERROR model: retransmit of key bcf793 at edge 152283: 16 retransmits without progress,
+              retry limit 3
+              ERROR ... RETRY_LIMIT 15 lowered to 3 after 18 expiries: key 52d55f retransmitted 1 times, expected 0
+              ERROR ... RETRY_LIMIT 15 lowered to 3 after 17 expiries: key bcf793 retransmitted 2 times, expected 0
+              ERROR ... RETRY_LIMIT 15 lowered to 3 after 16 expiries: key 6eda6c retransmitted 3 times, expected 0
+
+On revision B's RTL the kept ways came one round apart after TIMEOUT grew
+to 1,600, so both the reference model's deadline check and the testbench's
+gap check failed, and the counts were off because each round retransmitted.
+On the increment copy every check at RETRY_LIMIT 15 passed, as the review
+expected of this fault. Its counts of 2, 1 and 0 showed only once the limit
+was lowered to 3, as one, two and three more retransmits. Revision C's own
+bench (``make bench-revc``) passed all 16 items, the sweep run in 169,303
+of its 240,000 edges.
+
+With the name in the copies' configurations changed as well, sign-off left
+the SRAM's model out of the elaboration, and the design check stopped with
+``Cannot find file containing module: 'fakeram_256x128'`` before any run.
+The target found no status for the sweep run and failed. The copies
+therefore keep the name udr_shim-900c.
+
+Held wires of revision C
+------------------------
+
+The held route (flow/revc/held_route.tcl with scripts/held_route.py) was
+run on scratch copies of revision B's shard and top during its development
+with a few spare gates wired in. Its final comparison of every net's DEF
+text with revision B's failed, as it must, on a held wire changed by hand,
+on a listed net left out of the list, on a new net missing from the list,
+on a trimmed net that gained a pin and on a DEF trimmed a second time, and
+its open check stopped one top run on stubs that an early trim had left.
+
+The own check of sign-off's rerouted nets (``make held-wires-revc``,
+scripts/rerouted_check.py) was run on revision C's route list and change
+report with revision B's sign-off report in place of revision C's, which
+counts the 1,773 nets that revision B's router laid again:
+
+.. code-block:: text
+
+   rerouted: sign-off 1773 nets; the patch changed 17 and 2 held nets moved
+   rerouted: sign-off counts 1773 rerouted nets, the held route 19
+
+It exited with 1. With revision C's own report it passed (19 nets).

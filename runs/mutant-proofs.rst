@@ -61,6 +61,42 @@ shard task, sby exits with 16 instead of 2, because converting the
 counterexample to a trace fails. A task that must fail therefore needs only
 a non-zero exit code beside its ``returned FAIL`` line.
 
+Revisions B and C
+-----------------
+
+Revision B's mutation check, in its sign-off, leaves the same three
+survivors, with 106 at line 199 of its patched ``udr_shard_update.sv``.
+``make mutant-proofs-revb`` and ``make mutant-proofs-revc`` run the same
+twelve tasks on the patched copies in build/revb/src and build/revc/src,
+each with the copy's own tb/formal. The proofs read what the patches change:
+revision B counts a kept way in ``swp_rtx_count``, which returns the
+retransmit credits that proof 97 counts. ``make signoff`` runs both targets,
+and CI runs them beside ``mutant-proofs`` with three jobs.
+
+On the working tree of commit 21a786b, ``make mutant-proofs-revb`` passed in
+70 s, each task between 1 and 11 s:
+
+.. code-block:: text
+
+   PASS  97 credit rule, pdr: engine returned PASS
+   PASS  97 credit rule, kind: engine returned pass for basecase and pass for induction
+   PASS  106 reset low 32 cycles, pdr32: engine returned PASS
+   PASS  106 reset low 32 cycles, kind32: engine returned pass for basecase and pass for induction
+   PASS  106 reset low 4 cycles, pdr4: engine returned PASS
+   PASS  top SACK bus compared with a valid, pdr: engine returned PASS
+   MUTANT PROOFS PASS: 12 of 12 tasks as expected
+
+The six tasks that must fail failed as on the released RTL.
+``make mutant-proofs-revc`` passed as well, 12 of 12 in 76 s, on the copy
+made from revision C's patch with checksum 575f4f1b. That patch arms a kept
+way's deadline again in the update stage and leaves the issue stage, the
+retransmit queue, ``swp_done`` and the dispatch alone. Revision C's own
+mutation check has not run yet, so that it leaves the same three survivors
+is not known.
+
+The three targets together, as CI runs them with three jobs, took 91 s,
+against 82 s for the released RTL's alone.
+
 What each proof assumes
 -----------------------
 
@@ -130,3 +166,13 @@ The target was run on bad inputs, which were then removed:
 * The edit check failed on a file with two ``$onehot0(hit)``, on a file
   with none, and on a sed expression that left its text in place (``"if
   (ack_take && (ack_head_side == side[0])) begin" left after the edit``).
+* A copy of revision B's source whose update stage counts only
+  ``compare_retransmit`` in ``swp_rtx_count``, so that a kept way's
+  retransmit returns its credit twice, was given to ``make
+  mutant-proofs-revb PROOF_SOURCE=...``. Both credit-rule proofs of 97
+  missed (``engine returned FAIL``, and for k-induction ``FAIL for
+  induction and pass for basecase``), the call ended with ``MUTANT PROOFS
+  FAIL: 2 of 12 tasks missed``, make exited with 2, and the run took
+  227 s.
+* Without a rule for revision C's copy, ``make mutant-proofs-revc`` stopped
+  with ``No rule to make target 'revc-src'`` and exit code 2.

@@ -89,11 +89,19 @@ frozen-outline-check:
 	    --shard-def $(SHARD_CHECK_DEF) --top-def $(TOP_CHECK_DEF)
 
 # MUTANT PROOFS
-# Three control mutants survive the mutation check of sign-off. These proofs
+# Three control mutants survive the mutation check of sign-off, in the
+# released RTL and in the patched copies of revisions B and C. These proofs
 # show that none of them changes what the block's ports see, and each has a
-# variant that must fail. They run on a copy of rtl/ with two edits, each of
-# which must match exactly once.
+# variant that must fail. They run on a copy of a source folder's rtl/ and
+# tb/formal/ with two edits, each of which must match exactly once.
 MUTANT_PROOFS := $(CHECKS)/mutant_proofs
+
+mutant-proofs: PROOF_SOURCE := .
+mutant-proofs: PROOF_FOLDER := $(MUTANT_PROOFS)
+mutant-proofs-revb: PROOF_SOURCE := $(BUILD)/revb/src
+mutant-proofs-revb: PROOF_FOLDER := $(MUTANT_PROOFS)-revb
+mutant-proofs-revc: PROOF_SOURCE := $(BUILD)/revc/src
+mutant-proofs-revc: PROOF_FOLDER := $(MUTANT_PROOFS)-revc
 
 # $(call replace_once,FILE,TEXT,SED EXPRESSION)
 define replace_once
@@ -103,24 +111,29 @@ sed -i "$(3)" $(1); \
 ! grep -q -w -F -e '$(2)' $(1) || { printf 'FAIL  %s: "%s" left after the edit\n' $(1) '$(2)'; exit 1; }
 endef
 
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs mutant-proofs-revb mutant-proofs-revc
 
-mutant-proofs:
-	rm -rf $(MUTANT_PROOFS)
-	mkdir -p $(MUTANT_PROOFS)
-	cp -r rtl $(MUTANT_PROOFS)/rtl
-	cp tb/formal/* $(MUTANT_PROOFS)/
+# The patched copies come from their own rules, and a copy that can't be
+# made fails its proofs.
+mutant-proofs-revb: revb-src
+mutant-proofs-revc: revc-src
+
+mutant-proofs mutant-proofs-revb mutant-proofs-revc:
+	rm -rf $(PROOF_FOLDER)
+	mkdir -p $(PROOF_FOLDER)
+	cp -r $(PROOF_SOURCE)/rtl $(PROOF_FOLDER)/rtl
+	cp $(PROOF_SOURCE)/tb/formal/* $(PROOF_FOLDER)/
 
 # The formal flow's reader rejects $$onehot0. The assertion that uses it is
 # rewritten, though the proofs drop the RTL's own assertions.
-	$(call replace_once,$(MUTANT_PROOFS)/rtl/udr_shard_compare.sv,$$onehot0(hit),s/\$$onehot0(hit)/((hit \& (hit - 1'b1)) == '0)/)
+	$(call replace_once,$(PROOF_FOLDER)/rtl/udr_shard_compare.sv,$$onehot0(hit),s/\$$onehot0(hit)/((hit \& (hit - 1'b1)) == '0)/)
 
-	cp rtl/udr_dispatch.sv $(MUTANT_PROOFS)/udr_dispatch_mutant.sv
-	$(call replace_once,$(MUTANT_PROOFS)/udr_dispatch_mutant.sv,module udr_dispatch,s/^module udr_dispatch$$/module udr_dispatch_mutant/)
-	$(call replace_once,$(MUTANT_PROOFS)/udr_dispatch_mutant.sv,if (ack_take && (ack_head_side == side[0])) begin,s/if (ack_take && (ack_head_side == side\[0\])) begin/if (1'b1) begin/)
+	cp $(PROOF_SOURCE)/rtl/udr_dispatch.sv $(PROOF_FOLDER)/udr_dispatch_mutant.sv
+	$(call replace_once,$(PROOF_FOLDER)/udr_dispatch_mutant.sv,module udr_dispatch,s/^module udr_dispatch$$/module udr_dispatch_mutant/)
+	$(call replace_once,$(PROOF_FOLDER)/udr_dispatch_mutant.sv,if (ack_take && (ack_head_side == side[0])) begin,s/if (ack_take && (ack_head_side == side\[0\])) begin/if (1'b1) begin/)
 
 # abc can hang where TMPDIR is long, so it is set to /tmp.
-	cd $(MUTANT_PROOFS) && TMPDIR=/tmp python3 $(CURDIR)/scripts/mutant_proofs.py --timeout 300 \
+	cd $(PROOF_FOLDER) && TMPDIR=/tmp python3 $(CURDIR)/scripts/mutant_proofs.py --timeout 300 \
 	    --task pass retransmit_empty.sby pdr '97 credit rule' \
 	    --task pass retransmit_empty.sby kind '97 credit rule' \
 	    --task fail retransmit_empty.sby without_credit_rule '97 without the credit rule' \
@@ -133,6 +146,19 @@ mutant-proofs:
 	    --task fail sweep_done_reset.sby bmc3 '106 reset low 3 cycles' \
 	    --task pass dispatch_sack_bus.sby pdr 'top SACK bus compared with a valid' \
 	    --task fail dispatch_sack_bus.sby sack_every_cycle 'top SACK bus compared in every cycle'
+
+# RELEASE 1.2 DEFS
+# The frozen, ECO, revision A and revision B DEFs of both levels must equal
+# release 1.2's byte for byte. Its checksums were taken from its build
+# folder, whose sign-off reports name the same files. A missing DEF fails.
+REL12_DEFS := runs/release-1.2-defs.sha256
+REL12_DEFS_BUILD ?= $(BUILD)
+
+.PHONY: defs-check-rel12
+
+defs-check-rel12:
+	cd $(REL12_DEFS_BUILD)/ && sha256sum --check --strict $(CURDIR)/$(REL12_DEFS)
+	@echo "PASS  $$(wc -l <$(REL12_DEFS)) DEFs equal release 1.2's"
 
 # KIT UPDATE ECO
 # The same measurements on the ECO build: its netlists, DEFs and sign-off
@@ -327,3 +353,35 @@ targets-revb:
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# REVISION C
+# Revision B's measurements again on revision C, then the held wires: sign-
+# off's count of rerouted nets against the held route's own list, at both
+# levels, the masks against revisions B and A, the spare cells and the slack
+# at the change.
+REVC_SHARD_SIGNOFF := $(BUILD)/signoff/udr_shard-900c
+REVC_TOP_SIGNOFF := $(BUILD)/signoff/udr_shim-900c
+
+.PHONY: targets-revc held-wires-revc
+
+targets-revc:
+	status=0; \
+	for target in scan-shift-grade banned-cells-grade target-slvt-grade target-utilization-grade \
+	        target-channels-grade target-ir-grade flat-timing-grade frozen-outline-check-grade \
+	        target-power-grade; do \
+	    $(MAKE) --no-print-directory $$target SHARD_GRADE=$(SHARD_REVC) TOP_GRADE=$(TOP_REVC) \
+	        GRADE_SHARD_SIGNOFF=$(REVC_SHARD_SIGNOFF) GRADE_TOP_SIGNOFF=$(REVC_TOP_SIGNOFF) \
+	        CHECKS=$(CHECKS)/revc || status=1; \
+	done; \
+	for target in held-wires-revc spares-report-revc masks-revc revc-slack; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+held-wires-revc:
+	python3 scripts/signed_off.py --signoff $(REVC_SHARD_SIGNOFF) $(SHARD_REVC)/udr_shard.def
+	python3 scripts/signed_off.py --signoff $(REVC_TOP_SIGNOFF) $(TOP_REVC)/udr_shim.def
+	python3 scripts/rerouted_check.py --report $(REVC_SHARD_SIGNOFF)/report.json \
+	    --list $(SHARD_REVC_WORK)/route_nets.txt --changes $(SHARD_REVC_WORK)/reports/held_route_changes.txt
+	python3 scripts/rerouted_check.py --report $(REVC_TOP_SIGNOFF)/report.json \
+	    --list $(TOP_REVC_WORK)/route_nets.txt --changes $(TOP_REVC_WORK)/reports/held_route_changes.txt
