@@ -11,7 +11,7 @@ TOP_REVC := $(BUILD)/udr_shim/revc
 TOP_REVC_WORK := $(BUILD)/udr_shim/revc-work
 
 REVC_COMMON := $(GRADE_COMMON) flow/revc/patch.tcl
-REVC_ROUTE := flow/revc/held_route.tcl scripts/held_route.py
+REVC_ROUTE := flow/revc/held_route.tcl scripts/held_route.py $(wildcard tools/hooks/held_route_*.tcl)
 
 SHARD_REVC_ENV := PLATFORM_DIR=$(ECO_PLATFORM) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) LEVEL=udr_shard \
     SDC=$(SHARD_SDC) REVISION_B=$(SHARD_REVB) ECO=$(SHARD_REVC)

@@ -136,15 +136,15 @@ proc route_listed {top_layers} {
     foreach top $top_layers {
         set start [clock seconds]
         set block [scratch_design]
-        set_routing_layers -signal M2-$level_top
         set nets [get_nets -quiet [dict keys $routed_nets]]
         if {[llength $nets] != [dict size $routed_nets]} {
             error "held route: [llength $nets] of [dict size $routed_nets] listed nets found"
         }
-        set_net_routing -layers M2-$top $nets
+        set_routing_layers -signal M2-$level_top
+        source [file join $::env(TOOL_HOOKS) held_route_layers.tcl]
         global_route -critical_nets_percentage 0 -congestion_report_file $reports/held_route_congestion.rpt
         detailed_route -bottom_routing_layer M1 -top_routing_layer $level_top \
-            -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -no_timing -output_drc $drc -verbose 1
+            -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 {*}$detail_args -output_drc $drc -verbose 1
         set violations [violation_count $drc]
         puts "held route: new wire up to $top, $violations violations, [expr {[clock seconds] - $start}] s"
         if {$violations == 0} {
@@ -223,13 +223,12 @@ def_work splice --base $results/held_trimmed.def --routed $results/held_routed.d
 set block [load_def $results/2_route.def]
 detailed_route -check_only -output_drc $reports/held_route_final_drc.rpt
 set violations [violation_count $reports/held_route_final_drc.rpt]
-set wiring_faults [check_wiring]
 set antennas [check_antennas -report_file $reports/held_route_antenna.rpt]
-puts "held route: $violations routing violations, $wiring_faults wiring faults, $antennas antenna violations"
-if {$violations > 0 || $wiring_faults > 0} {
-    error "held route: $violations routing violations in $reports/held_route_final_drc.rpt,\
-        $wiring_faults wiring faults"
+puts "held route: $violations routing violations, $antennas antenna violations"
+if {$violations > 0} {
+    error "held route: $violations routing violations in $reports/held_route_final_drc.rpt"
 }
+source [file join $::env(TOOL_HOOKS) held_route_checks.tcl]
 foreach name $locked_insts {
     [$block findInst $name] setPlacementStatus LOCKED
 }
