@@ -211,3 +211,40 @@ The plan for revision B (spare cells in the 900 MHz grade, then a metal-only cha
      - the chain-file check at every hand-off, seen to fail on two swapped flops (``make chain-check-bad``, runs/checks-seen-to-fail.rst)
 
 Lesser points taken into the plan: a used spare flop needs a clock and is on no chain, so flops are spares only if the plan says how one is clocked (the plan has none, section Spare cells of the specification); at limit 15 an entry that is never acknowledged never goes idle, so a set of four such ways returns NO_ENTRY to every new key and is retransmitted every sweep round, which the interface specification states and the sweep run shows, within the 2,048-tick limit that the 12-bit time sets on a deadline that is not armed again; revision B's mutants run in its sign-off, not in CI, to keep CI near 20 minutes.
+
+Review of the revision C plan
+-----------------------------
+
+The plan for revision C (a metal-only change of revision B that arms a kept way's deadline again at each retransmit, and an ECO route that holds every unchanged wire) was read against the requirements, the specification, the RTL, revision B's patch and flow, the testbench's sweep run and the sign-off command's help, and fixed as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - The obvious RTL change arms the deadline through the retransmit branch, which also increments the kept count, so it wraps 15, 0, 1, 2. At limit 15 the ports can't see that, and a limit lowered to 3 after four to six kept expiries still gives up at once, so the named cases pass the fault.
+     - high
+     - The count stays at 15. The kept way's deadline is loaded in a branch of its own, outside the retransmit branch. The limit is lowered to 3 right after the 16th, 17th or 18th expiry, where a wrapped count reads 0 to 2 and retransmits again.
+     - revision C's sweep run, seen to fail on a copy of revision C's RTL whose kept way takes the increment (``make bench-revc-bad``, runs/checks-seen-to-fail.rst)
+   * - 19
+     - TIMEOUT of three rounds can't be set at the sweep run's TICK 4 and SWEEP_INTERVAL 16, where a round is 1,024 ticks and TIMEOUT tops out at 2,047. At TICK 7 a round is not a whole number of ticks, so a correct design misses a bound by a few cycles.
+     - high
+     - TICK 8 and SWEEP_INTERVAL 16 (a round of exactly 512 ticks), TIMEOUT 16 until the count reaches 15 and 1,600 after, so revision C retransmits every four rounds and revision B every round. The reference model brackets the arming time from the sweep's visit and allows one tick.
+     - revision C's sweep run, seen to fail on revision B's RTL (``make bench-revc-bad``)
+   * - 20
+     - Revision C's ID bit 0 could reconnect nets that revision B's router left open in the APB column, which closed only after a window of 411 nets was taken out. A route that holds every other wire can't repeat that, and the plan both forbade and allowed other moved nets.
+     - high
+     - The top's change stays local: revision B's AND2 takes the read data on both inputs. A net that only loses a pin is trimmed, not routed again. The held wires are checked by the frozen check's layers and by sign-off's rerouted nets against the route's list, and every other moved net is named with its place.
+     - revision C's sign-off at both levels with ``make held-wires-revc`` (2 nets at the top, 19 in the shard, of which two held nets moved beside a spare's pins), runs/revision-c.rst
+   * - 21
+     - The disk check at the start of ``make signoff`` needs a figure before the run, but release 1.2's run filled the disk and its peak was never measured, and release 1.3 needs more (a fifth build, two more sign-offs, release 1.2's DEFs for comparison).
+     - medium
+     - The size of build/ can be sampled through a run (``DISK_SAMPLES``), release 1.2's DEFs are compared by committed checksums, and ``make signoff`` stops at its start below ``SIGNOFF_DISK_GB``.
+     - the disk check and the checksum comparison, each seen to fail (runs/checks-seen-to-fail.rst). The peak of a full five-build run has not been sampled yet, so the figure of 60 GB is provisional.
+
+Lesser points taken into the plan: a spare is free only while every input is on its cluster's tie net, so revision B's gates are not taken again (the patch's own test, and the spare report's free count); the gates left in the change's clusters were counted before routing (revision B's three clusters had two AO21 left for four ways, and the patch took the nearest free AO21 of any cluster instead); the shard's worst paths were compared before and after the patch (``make revc-slack``), since new wires beside held nets add coupling near the compare stage.

@@ -147,7 +147,7 @@ file                                         content
 ``reports/model_check.txt``                  every timing model timed against its block at its own corner
 ``scan/udr_{shard,shim}.chains``             scan chains of both levels, flop by flop (section Scan)
 ``reports/chain_check.txt``                  the chain files read back by instance name in the netlist simulation
-``spares/udr_{shard,shim}.spares.csv``       spare cells of each level: instance, type, place and whether used (grade and revision B)
+``spares/udr_{shard,shim}.spares.csv``       spare cells of each level: instance, type, place, whether used and whether free (grade, revisions B and C)
 ``reports/udr_{shard,shim}.spares.txt``      the same by type, with area, TT leakage, utilization and the largest distance to a spare
 ``MANIFEST``                                 every file with its source
 ============================================ ============================================================================
@@ -185,6 +185,34 @@ Revision B changes two functions of the grade (specification and interface speci
 The change is made in metal only. Revision B shares revision A's outline, block ports, shard outline, shard pins, pin order and every placed cell with its fill, so the base layers and the abstracts' pins are revision A's and sign-off's frozen check holds them. The layers whose GDS differs from revision A's are M1 to M5 and V1 to V4 in the shard, and M1 to M7 and V1 to V6 in the merged block, with no layer below M1. The router re-routed some neighbours of the changed nets, so each of these layers changes in more places than the patch itself (runs/revision-b.rst). The shard takes 23 spare gates and the top two, all from the clusters placed for the change, and the spare lists of revision B's hand-off mark them used.
 
 A later revision changes the ID in the same way. Every bit that goes from 1 to 0 takes an AND2 of its read data and the inverted ID address decode, and every bit that goes from 0 to 1 an AOI22 wired as an AOI21 of its released sources and that decode under the read enable, each in front of the bit's port buffer. The decode is the NAND4 that revision B's patch finds from bit 0's sources. The top's first spare cluster lies next to it and has one AOI22 left after revision B; its AND2 is used, and the nearest free AND2 lies 70.6 um from the farthest cell of the APB column, which a later patch must allow for in the APB clock's 10 ns.
+
+Revision C
+----------
+
+Revision C corrects revision B's unlimited retry (specification and interface specification, section Revision C). A way kept at RETRY_LIMIT 15 has its deadline armed again at each retransmit, so it is retransmitted once at every expiry for as long as it is not acknowledged, where revision B retransmits it at every sweep round for 2,048 ticks and then not at all for 2,048 ticks. Its count stays at 15. A chip that sets RETRY_LIMIT to 15 should take revision C. Revision B stays released as it is, and its hand-off is unchanged.
+
+The ID tells the revisions apart: 0x5544_5201 is revision A (and every earlier build), 0x5544_5202 revision B and 0x5544_5203 revision C. Bit 1 stays as revision B set it and bit 0 returns to revision A's value. Revision C's hand-off lies under ``build/handoff/revc``.
+
+The change is made in metal only, on revision B's layout. Revision C shares revision B's outline, block ports, shard outline, shard pins, pin order and every placed cell with its fill, so a chip on revision B keeps every base layer and takes new masks for M1 to M4 and V1 to V3, in the shard and in the merged block alike:
+
+=====  ================================================  ================================================
+layer  shard against revision B (um2 of difference)      merged block against revision B
+=====  ================================================  ================================================
+M1     0.0023 (one pin patch)                            0.0187
+V1     0.0220                                            0.1776
+M2     4.12                                              32.97
+V2     0.1085                                            0.8693
+M3     6.07                                              48.57
+V3     0.0065                                            0.0518
+M4     0.334 (old wires of 5 nets taken out)             2.67
+=====  ================================================  ================================================
+
+Against revision A, revision C differs on M1 to M5 and V1 to V4 in the shard, and on M1 to M7 and V1 to V6 in the merged block, as revision B does. At the top level itself the change is two nets on M1 to M3. Every other net keeps its wires: sign-off's frozen check holds M5 and above in the shard and M4 and above at the top, and its count of rerouted nets equals the held route's own list (19 in the shard, 2 at the top). Two held nets of the shard moved beside one spare's pins, and runs/revision-c.rst names them.
+
+Spare cells
+~~~~~~~~~~~
+
+No spare type has run out at either level. After revision C the shard keeps 334 of its 361 spare gates free and the top 777 of 779. Every logic cell lies within 20.8 um of a free spare of each type in the shard, and within 29.7 um at the top, except for the AND2 at the top, whose nearest free one lies 70.6 um from the farthest cell. Inside the clusters, revision B used up the AO21, NOR2 and NOR4 of the shard's cluster 0, the AO21 and OR2 of cluster 1, and the AOI22, BUF and OA21 of cluster 2, and the AND2 of the top's cluster 0 beside the ID decode. Revision C takes four AO21 in the shard, from clusters 4, 10, 11 and 15, and no spare at the top, so the reach of every type stays as after revision B. A spare counts as free only while every signal input is on its cluster's tie net and its output drives nothing, and the spare lists of the hand-off have a column for it.
 
 Sign-off status
 ---------------

@@ -524,6 +524,18 @@ Metal-only change
 
 Revision C's layout is revision B's, with spare gates wired into the logic and the changed nets routed again, under the same rules as revision B's patch. In the shard each way takes an AO21 that ORs the kept condition (a swept give-up at RETRY_LIMIT 15) into the hold select of the deadline's flops, so that they load the new deadline. At the top, revision B's AND2 in front of the port buffer of ``apb_prdata[0]`` gets both inputs on the read data, so bit 0 returns to revision A's value. Bit 1 keeps revision B's AOI22. The spare gates that each changed function takes are listed in the table below.
 
+=====  ==========================================================  ========================  ========
+level  changed function                                            spare gate                cell
+=====  ==========================================================  ========================  ========
+shard  way 0's deadline armed by a kept give-up                    ``spare_c04_ao21_2``      AO21x1
+shard  way 1's deadline armed by a kept give-up                    ``spare_c11_ao21_1``      AO21x1
+shard  way 2's deadline armed by a kept give-up                    ``spare_c10_ao21_2``      AO21x1
+shard  way 3's deadline armed by a kept give-up                    ``spare_c15_ao21_1``      AO21x1
+top    ID bit 0 back to revision A's read data                     ``spare_c00_and2_1``      AND2x2
+=====  ==========================================================  ========================  ========
+
+Each AO21 takes revision B's swept give-up of its way and revision B's buffered limit-15 net on its AND inputs, and the net that selects the new deadline for the way's twelve deadline bits on its OR input, and drives what that net drove. The three clusters placed for revision B had two AO21 left, so the patch takes the nearest free AO21 of any cluster, 9.0 to 16.3 um from each way's deadline select. The top's AND2 is revision B's own, with its second input moved from the ID decode to the read data, so the top takes no new spare.
+
 Message model
 ~~~~~~~~~~~~~
 

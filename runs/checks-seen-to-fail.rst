@@ -475,8 +475,8 @@ its open check stopped one top run on stubs that an early trim had left.
 
 The own check of sign-off's rerouted nets (``make held-wires-revc``,
 scripts/rerouted_check.py) was run on revision C's route list and change
-report with revision B's sign-off report in place of revision C's, which
-counts the 1,773 nets that revision B's router laid again:
+report with a sign-off report of revision B from the working build in place of
+revision C's, which counts 1,773 rerouted nets:
 
 .. code-block:: text
 
