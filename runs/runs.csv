@@ -118,3 +118,7 @@ release-1.2,udr_shard,signoff (revision A),7.2,0.0,8.9,not run,0,2003.4,12332
 release-1.2,udr_shim,signoff (revision A),6.0,0.0,10.0,not run,0,4800.7,27338
 release-1.2,udr_shard,signoff (revision B),6.3,0.0,8.9,not run,0,2003.4,12332
 release-1.2,udr_shim,signoff (revision B),6.0,0.0,11.0,not run,0,4800.7,27338
+revision-c,udr_shard,held route (1_patch to 3_finish),5.2,0.0,13.8,not run,0,2003.4,12332
+revision-c,udr_shim,held route (1_patch to 3_finish),6.0,0.0,12.9,not run,0,4800.7,27338
+revision-c,udr_shard,signoff (revision C),5.1,0.0,9.3,not run,0,2003.4,12332
+revision-c,udr_shim,signoff (revision C),6.0,0.0,11.0,not run,0,4800.7,27338

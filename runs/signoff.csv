@@ -50,6 +50,23 @@ udr_shard-900b,setup_slack_ns,0.006336
 udr_shard-900b,synth_cells,9772
 udr_shard-900b,timed_endpoints,12686
 udr_shard-900b,wire_length_um,147972
+udr_shard-900c,bench_ack_rate_pct,100
+udr_shard-900c,bench_send_latency_cycles,9
+udr_shard-900c,bench_send_rate_pct,100
+udr_shard-900c,bench_workload_end_ns,9781.2
+udr_shard-900c,bench_workload_start_ns,885.2
+udr_shard-900c,cell_area_um2,2003.35
+udr_shard-900c,core_area_um2,15250.9
+udr_shard-900c,die_area_um2,15250.9
+udr_shard-900c,excepted_endpoints,0
+udr_shard-900c,exceptions,2
+udr_shard-900c,hold_slack_ns,0.009254
+udr_shard-900c,period_ns,1.111
+udr_shard-900c,power_mw,25.407
+udr_shard-900c,setup_slack_ns,0.005089
+udr_shard-900c,synth_cells,10201
+udr_shard-900c,timed_endpoints,12686
+udr_shard-900c,wire_length_um,148469
 udr_shard-eco,bench_ack_rate_pct,100
 udr_shard-eco,bench_send_latency_cycles,9
 udr_shard-eco,bench_send_rate_pct,100
@@ -121,6 +138,24 @@ udr_shim-900b,setup_slack_ns,0.005993
 udr_shim-900b,synth_cells,18422
 udr_shim-900b,timed_endpoints,33647
 udr_shim-900b,wire_length_um,633731
+udr_shim-900c,bench_ack_rate_pct,100
+udr_shim-900c,bench_send_latency_cycles,9
+udr_shim-900c,bench_send_rate_pct,100
+udr_shim-900c,bench_workload_end_ns,9781.2
+udr_shim-900c,bench_workload_start_ns,885.2
+udr_shim-900c,cell_area_um2,4800.73
+udr_shim-900c,core_area_um2,168545
+udr_shim-900c,die_area_um2,168545
+udr_shim-900c,excepted_endpoints,665
+udr_shim-900c,exceptions,15
+udr_shim-900c,hold_slack_ns,0.011003
+udr_shim-900c,max_delays_ns,11.111
+udr_shim-900c,period_ns,1.111
+udr_shim-900c,power_mw,211.185
+udr_shim-900c,setup_slack_ns,0.005993
+udr_shim-900c,synth_cells,18350
+udr_shim-900c,timed_endpoints,33647
+udr_shim-900c,wire_length_um,633731
 udr_shim-eco,bench_ack_rate_pct,100
 udr_shim-eco,bench_send_latency_cycles,9
 udr_shim-eco,bench_send_rate_pct,100
