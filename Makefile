@@ -173,14 +173,16 @@ GRADE_STEPS := \
 REVB_STEPS := \
     "$(SIGNOFF_RUN) signoff/udr_shard_900b.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shard-900b" \
     "$(SIGNOFF_RUN) signoff/udr_shim_900b.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shim-900b" \
-    "$(MAKE) targets-revb" "$(MAKE) -j 4 hold-report-revb" "$(MAKE) mutant-proofs-revb" \
-    "$(MAKE) spares-pictures-grade spares-pictures-revb"
+    "$(MAKE) targets-revb" "$(MAKE) -j 4 hold-report-revb" "$(MAKE) mutant-proofs-revb"
 REVC_STEPS := \
     "$(SIGNOFF_RUN) signoff/udr_shard_900c.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shard-900c" \
     "$(SIGNOFF_RUN) signoff/udr_shim_900c.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/udr_shim-900c" \
     "$(MAKE) targets-revc" "$(MAKE) -j 4 hold-report-revc" "$(MAKE) mutant-proofs-revc" \
-    "$(MAKE) spares-pictures-revc" "$(MAKE) handoff"
-RELEASE_STEPS := "$(MAKE) defs-check-rel12"
+    "$(MAKE) handoff"
+# The hand-off writes the spare reports again, which empties their folders,
+# so the pictures are drawn after it.
+RELEASE_STEPS := "$(MAKE) spares-pictures-grade spares-pictures-revb spares-pictures-revc" \
+    "$(MAKE) defs-check-rel12"
 
 # $(call run_steps,STEPS)
 define run_steps
