@@ -76,15 +76,15 @@ them were let move, and the route closed on M2 and M3 in 2 s:
 Of the seven, five kept their wires exactly. The two held nets whose wires
 moved are named here with their reason:
 
-=========  ===========  ==========================================================
-net        change       reason
-=========  ===========  ==========================================================
-net2027    1 DEF line   held wire beside a violation of the new wires at
-                        (54.175, 63.090) um on M2, the pins of ``spare_c10_ao21_2``
-net721     1 line gone, held wire beside the same violation
-           9 new, M2
+=========  ============  ============================================================
+net        change        reason
+=========  ============  ============================================================
+net2027    1 DEF line    held wire beside a violation of the new wires at
+                         (54.175, 63.090) um on M2, the pins of ``spare_c10_ao21_2``
+net721     1 line gone,  held wire beside the same violation
+           9 new, on M2
            and M3
-=========  ===========  ==========================================================
+=========  ============  ============================================================
 
 The tie nets ``spare_c10_low`` and ``spare_c11_low`` were trimmed and also
 let move. The shard's change report (``reports/held_route_changes.txt``):
