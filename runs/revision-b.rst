@@ -1,5 +1,5 @@
 revision-b: spare cells in the grade (revision A) and the metal-only change (revision B)
-=====================================================================================
+========================================================================================
 
 Working build, commits 8081bef (spare stage) to ccfafad (make rules), run
 2026-12-25 with ``THREADS=4``. The same layouts were built again by the
