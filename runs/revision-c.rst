@@ -91,6 +91,23 @@ let move. The shard's change report (``reports/held_route_changes.txt``):
 19 nets changed, none outside the list, 234 um of new wire on M2 and 344 um
 on M3. The top: 2 nets changed, 0.4 um on M2 and 1.3 um on M3.
 
+Two more ways of choosing the spares were tried so that no held net would
+have to move. Both were taken back, and the patch takes the nearest free
+spare, as above:
+
+* Each held net with wire on M1 or M2 over a spare counted as 10 um of
+  distance. Way 3 then took ``spare_c05_ao21_2`` at 18.0 um, and its
+  deadline select missed setup by 6.1 ps (``revision C final: slow setup
+  -6.1 ps``); a tie net still had to move.
+* Spares under wires of two or more held nets were passed over. Ways 1 to
+  3 took ``spare_c11_ao21_2``, ``spare_c15_ao21_2`` and
+  ``spare_c15_ao21_1``, the route closed with no net moved (16 nets
+  changed) and setup was +5.35 ps at sign-off, but way 2's swept give-up,
+  driven by revision B's ``NOR2x1`` at y = 47 um, then ran about 80 um to
+  cluster 15 and broke the slew limit at SS: ``spare_c15_ao21_2/A1 0.3303
+  ns (at most 0.32)`` (sign-off's electrical check, FAIL). A buffer on that
+  net would take another spare and another routed net.
+
 Sign-off counts the same nets as rerouted (``make held-wires-revc``):
 
 .. code-block:: text
@@ -216,8 +233,9 @@ Not done
 * No release run has built revision C with the other four builds in one
   uninterrupted ``make signoff``, and the peak size of build/ through such
   a run has not been sampled.
-* The shard's held route needed two held nets to move. A spare whose pins
-  were clear of held wires would have needed none; the patch takes the
-  nearest free AO21 and does not try others.
+* The shard's held route needed two held nets to move. The spares whose
+  pins were clear of held wires lay too far from the swept give-up's
+  driver for its slew limit, or from the deadline select for its setup
+  (above); no buffered choice was tried.
 * Sign-off's DRC is sampled, and the SRAMs have no layout, as in every
   build.
