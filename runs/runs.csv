@@ -122,3 +122,13 @@ revision-c,udr_shard,held route (1_patch to 3_finish),5.2,0.0,13.8,not run,0,200
 revision-c,udr_shim,held route (1_patch to 3_finish),6.0,0.0,12.9,not run,0,4800.7,27338
 revision-c,udr_shard,signoff (revision C),5.1,0.0,9.3,not run,0,2003.4,12332
 revision-c,udr_shim,signoff (revision C),6.0,0.0,11.0,not run,0,4800.7,27338
+release-1.3,udr_shard,signoff,131.5,0.0,25.0,6,0,1961.0,14480
+release-1.3,udr_shim,signoff,25.7,0.0,10.6,not run,0,4603.7,27245
+release-1.3,udr_shard,signoff (ECO),39.5,0.0,25.5,not run,0,2182.2,15361
+release-1.3,udr_shim,signoff (ECO),13.6,0.0,12.2,not run,0,4799.9,27627
+release-1.3,udr_shard,signoff (revision A),7.2,0.0,8.9,not run,0,2003.4,12332
+release-1.3,udr_shim,signoff (revision A),6.0,0.0,10.0,not run,0,4800.7,27338
+release-1.3,udr_shard,signoff (revision B),6.3,0.0,8.9,not run,0,2003.4,12332
+release-1.3,udr_shim,signoff (revision B),6.0,0.0,11.0,not run,0,4800.7,27338
+release-1.3,udr_shard,signoff (revision C),5.1,0.0,9.3,not run,0,2003.4,12332
+release-1.3,udr_shim,signoff (revision C),6.0,0.0,11.0,not run,0,4800.7,27338
