@@ -245,6 +245,6 @@ The plan for revision C (a metal-only change of revision B that arms a kept way'
      - The disk check at the start of ``make signoff`` needs a figure before the run, but release 1.2's run filled the disk and its peak was never measured, and release 1.3 needs more (a fifth build, two more sign-offs, release 1.2's DEFs for comparison).
      - medium
      - The size of build/ can be sampled through a run (``DISK_SAMPLES``), release 1.2's DEFs are compared by committed checksums, and ``make signoff`` stops at its start below ``SIGNOFF_DISK_GB``.
-     - the disk check and the checksum comparison, each seen to fail (runs/checks-seen-to-fail.rst). The peak of a full five-build run has not been sampled yet, so the figure of 60 GB is provisional.
+     - the disk check and the checksum comparison, each seen to fail (runs/checks-seen-to-fail.rst); release-1.3's run, sampled with ``DISK_SAMPLES``: build/ peaked at 31.0 GB at its end, so 60 GB stays with a margin of 29 GB, and ``make defs-check-rel12`` passed (runs/release-1.3.rst). One run served as both the sampled run and the release run, where the plan had a working run first.
 
 Lesser points taken into the plan: a spare is free only while every input is on its cluster's tie net, so revision B's gates are not taken again (the patch's own test, and the spare report's free count); the gates left in the change's clusters were counted before routing (revision B's three clusters had two AO21 left for four ways, and the patch took the nearest free AO21 of any cluster instead); the shard's worst paths were compared before and after the patch (``make revc-slack``), since new wires beside held nets add coupling near the compare stage.

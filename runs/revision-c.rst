@@ -4,7 +4,9 @@ revision-c: a kept way's deadline armed again, in metal only, with every other w
 Working build, commits e4bd5e4 (source) to 8bfc13c (held route with its
 hooks), run 2026-12-25 with ``THREADS=4``. Sign-off of both levels was run
 with ``--record`` on the same layouts (``udr_shard-900c``, ``udr_shim-900c``).
-No release run has built revision C yet.
+Release-1.3's run (runs/release-1.3.rst) built revision C again on a clean
+checkout of b6e4981, with DEFs equal to these byte for byte, and signed it
+off with the same figures.
 
 The change
 ----------
