@@ -217,7 +217,7 @@ No spare type has run out at either level. After revision C the shard keeps 334 
 Sign-off status
 ---------------
 
-All four builds passed sign-off at both levels in release-1.2, one ``make signoff`` on a clean checkout of commit a2e8735. Flat timing across the hierarchy, with the parasitics read ahead of the constraints as sign-off reads them, is met in the frozen build by 56 ps of setup at SS and 11 ps of hold at FF, in the ECO build by 23 ps and 12 ps, in the 900 MHz grade (revision A) at 1.111 ns by 6 ps and 10 ps, and in revision B by 5.8 ps and 11 ps. Release-1.0 read the constraints first and gave 43 ps of setup for the frozen build.
+All five builds passed sign-off at both levels in release-1.3, one uninterrupted ``make signoff`` on a clean checkout of commit b6e4981, whose frozen, ECO, revision A and revision B DEFs equal release-1.2's byte for byte. Flat timing across the hierarchy, with the parasitics read ahead of the constraints as sign-off reads them, is met in the frozen build by 56 ps of setup at SS and 11 ps of hold at FF, in the ECO build by 23 ps and 12 ps, in the 900 MHz grade (revision A) at 1.111 ns by 6 ps and 10 ps, in revision B by 5.8 ps and 11 ps, and in revision C by 5 ps and 11 ps. Release-1.0 read the constraints first and gave 43 ps of setup for the frozen build.
 
 The following are not covered by sign-off in any build.
 
