@@ -139,6 +139,13 @@ GDS and ten SPEF files are equal. That comparison was a one-off command,
 not a make target; it reported a difference when revision C's shard GDS was
 compared with revision B's.
 
+runs/release-1.3-defs.sha256 holds the checksums of the ten final DEFs
+(both levels of the five builds), written by ``sha256sum`` in the run's
+build folder after the run, for a later release to compare with as
+``make defs-check-rel12`` does with release 1.2's. Its first eight lines
+equal runs/release-1.2-defs.sha256, and the working build folder passes
+``sha256sum --check --strict`` against all ten.
+
 The marked pictures of revision C that the run drew are byte for byte those
 committed as runs/udr_shim-900c.png and runs/udr_shard-900c.png.
 
