@@ -98,10 +98,11 @@ names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
 reason = "no APB register is wider than 16 bits, so the upper half of the write data is ignored, as the interface specification states"
 
 # COVERAGE
-[[coverage.exclude]]
-module = "udr_apb"
-text = ["default: begin"]
-reason = "the write case decodes the address only while write is high, and write needs writable, which the read decode sets for the six read-write offsets alone, so the write case never reaches its default item; the text also matches the default item of the read decode, which the apb run reaches with unmapped offsets"
+# The write case's default item in udr_apb can't be reached, since write
+# needs writable, which the read decode sets for the six read-write offsets
+# alone. It stays counted as uncovered: an exclusion names items by their
+# text, and this item's text is also that of the read decode's default item,
+# which drives apb_pslverr and which the apb run reaches.
 
 # RESETS
 [[crossing]]
