@@ -11,10 +11,16 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM has only a typical view, so its own delays carry twice the margin.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-# The same margin applies to its late delays.
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+# The SRAM has only a typical view, so its delays and checks are derated by
+# the widest TT to SS and TT to FF scaling of the kit's flops, clock gate and
+# repeaters at the SRAM's slews and loads, with 5% on top (delay 1.56 and
+# 0.68, setup 1.68, hold 1.55, from scripts/sram_derate.py). The timer scales
+# a setup value by the late and a hold value by the early check derate, so
+# both lie above 1.
+set_timing_derate -early 0.64 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.65 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.63 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.77 -cell_check [get_lib_cells */fakeram_256x128]
 
 # MODE
 # Scan enable is held high for the whole shift, so only the chains and the

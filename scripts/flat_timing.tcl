@@ -64,10 +64,8 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# The shard's own constraints double the derate on its SRAM, which has only a
-# typical view; the flat run keeps that margin.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+source scripts/sram_derate.tcl
+apply_sram_derates $mode
 
 # REPORTS
 report_parasitic_annotation -report_unannotated > $out/${mode}_${corner}_annotation.rpt

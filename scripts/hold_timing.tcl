@@ -126,10 +126,8 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 if {$level eq "flat"} {
-    # The shard's own constraints double the derate on its SRAM, which has only
-    # a typical view; the flat run keeps that margin.
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+    source scripts/sram_derate.tcl
+    apply_sram_derates $mode
 }
 read_parasitics
 if {![info exists core] || [llength $core] != 4} {

@@ -58,15 +58,19 @@ proc read_block {} {
     }
 }
 
-# The shard's own constraints double the derate on its SRAM, which has only a
-# typical view. Across the hierarchy the top's constraints leave it out, so it
-# is set here, as in the flat timing run.
+# Across the hierarchy the top's constraints leave the SRAM out, so its
+# derates come from the shard's own constraints, as in the flat timing run.
+source scripts/sram_derate.tcl
 proc derate_sram {} {
     global level
-    if {$level eq "udr_shim"} {
-        set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-        set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+    if {$level ne "udr_shim"} {
+        return
     }
+    if {![regexp {\.(func|shift)(\.[A-Za-z]+)?\.sdc$} $::env(SDC) -> mode]} {
+        puts "SRAM derates: no mode in $::env(SDC)"
+        exit 1
+    }
+    apply_sram_derates $mode
 }
 
 # SLACKS
