@@ -139,22 +139,46 @@ proc scan_flops_by_clock {} {
     return $domains
 }
 
-# A flop whose D comes straight from a flop of another clock is the first
-# stage of a synchronizer; no chain may end on one. A flop fed from an input
-# port through buffers alone counts too, since a reset's synchronizer samples
-# its port so.
+# A flop whose D comes from a flop of another clock, straight or through
+# buffers and inverters, is the first stage of a synchronizer; no chain may
+# end on one. A flop fed from an input port through buffers alone counts too,
+# since a reset's synchronizer samples its port so.
 proc first_sync_stage {inst} {
     set own [clock_root [$inst findITerm CLK]]
-    set net [[$inst findITerm D] getNet]
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            set driver [$term getInst]
-            if {[string match SDFH* [[$driver getMaster] getName]]} {
-                return [expr {[clock_root [$driver findITerm CLK]] ne $own}]
+    set pin [$inst findITerm D]
+    while {1} {
+        set net [$pin getNet]
+        if {$net eq "NULL" || $net eq ""} {
+            return 0
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
             }
         }
+        if {$driver eq ""} {
+            foreach port [$net getBTerms] {
+                if {[$port getIoType] eq "INPUT"} {
+                    return 1
+                }
+            }
+            return 0
+        }
+        if {[string match SDFH* [[$driver getMaster] getName]]} {
+            return [expr {[clock_root [$driver findITerm CLK]] ne $own}]
+        }
+        set inputs {}
+        foreach term [$driver getITerms] {
+            if {[$term isInputSignal]} {
+                lappend inputs $term
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return 0
+        }
+        set pin [lindex $inputs 0]
     }
-    return [expr {[clock_root [$inst findITerm D]] ne ""}]
 }
 
 # The tail's QN also drives the chain's end, so it must not be a port's
