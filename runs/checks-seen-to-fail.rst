@@ -484,3 +484,86 @@ revision C's, which counts 1,773 rerouted nets:
    rerouted: sign-off counts 1773 rerouted nets, the held route 19
 
 It exited with 1. With revision C's own report it passed (19 nets).
+
+Revision D's new runs
+---------------------
+
+``make bench-revd-bad`` runs revision D's bench on a copy in build/revd-bad
+that holds revision C's RTL and revision D's testbench, with a design file
+that reads the copy and the configuration of udr_shim-900d with only its
+design changed. It runs ``signoff run --only design,bench`` and passes only
+when each of the three new runs fails.
+
+===================  =====================================================  ===========
+run                  case                                                   on revision
+                                                                            C's RTL
+===================  =====================================================  ===========
+first_psn_stall      a key inserted again 4,096 insertions of its shard     fail, 2
+                     after its first life, while a retransmit that waits    errors
+                     on ``rtx_*`` holds the timestamp
+first_psn_reset      three keys inserted first after a core reset alone,    fail, 8
+                     after 503 new entries of their shard and again after   errors
+                     4,200 more in every shard
+status_reset         ACK_DROPS and STATUS read in turn through core         fail, 11
+                     resets of 460, 370, 390 and 221 cycles                 errors
+===================  =====================================================  ===========
+
+.. code-block:: text
+
+   first_psn_stall  ERROR model: key 30d30c at edge 19883: timestamp 24d in its first psn is behind 24e seen
+                    at edge 19872
+                    ERROR ... key 30d30c inserted again 4096 insertions of shard 4 after its first life, with
+                    time standing still, got its first psn 24e000 again
+   first_psn_reset  ERROR model: key a6b686 at edge 39527: timestamp 000 in its first psn, expected 02e seen
+                    at edge 39197 and a step of 2 or more for the core reset
+                    ERROR ... key a6b686 got first psn 000000 again, the first insertion of shard 7 after a
+                    core reset of 55 cycles
+                    ERROR ... key a6b686 got first psn 000000 again, the first insertion of shard 7 after a
+                    core reset of 40 cycles
+   status_reset     ERROR ... core reset of 460 cycles: STATUS reads 00000003 294.5 ns after rst_n fell, with
+                    the core in reset
+                    ERROR ... core reset of 460 cycles: STATUS reads 00000003 534.5 ns after rst_n fell, before
+                    the core is ready again
+
+On revision C's RTL the timestamp stood at 24e while the retransmit waited,
+and the 12-bit insertion count had come round to the same value, so the key
+got 24e000 in both lives. The reference model also saw the insertion count
+pass 4,096 without the carry into the upper half. After each core reset the
+timestamp and the count started again at 0, so the three keys got 000000 to
+000002 as they had after the power-up reset. Through every core reset STATUS
+kept the last word it had taken, 3, until the first status transfer after the
+release. Every error of the three runs comes from these cases or from the
+reference model's timestamp checks.
+
+Three more runs failed on revision C's RTL, as expected of a bench that
+reads revision D's ID: apb (2 errors) and reset_crossing (461 errors) on ID
+0x5544_5203, and reset_core,reset_apb,reset_both (12 errors) on the ID and
+on the model's check that the timestamp steps ahead at a core reset
+(``timestamp 02b in its first psn, expected 052 seen at edge 897 and a step of
+2 or more for the core reset``). The other six runs passed. Revision D's own
+bench (``make bench-revd``) passed all 16 items.
+
+A copy of revision D's RTL whose step was fixed at 2 ticks
+(``assign step_ticks = TIME_WIDTH'(2);`` in udr_sweeper.sv) was run on the
+bench alone, outside sign-off. first_psn_reset failed with 4 errors, all at
+its second reset, where 4,200 new entries call for a step of 3
+(``key a6b686: first psn 038000 after a core reset of 40 cycles, a step of 3
+ticks gives 039000``). first_psn_stall and status_reset passed, as they must.
+
+SRAM derates
+------------
+
+``python3 scripts/sram_derate.py --check SDC`` derives the SRAM's derates
+from the kit's Liberty and fails when the SDC's are less pessimistic. It was
+run on a copy of the released functional constraints, which derate the
+SRAM's delays by 1.10 and 0.90 and its checks not at all, and exited with 1,
+naming both delay derates as less pessimistic than derived and both check
+derates as not set. It also failed on a copy with an early check derate of
+0.90, on a copy whose derate is written as a variable, and on a missing file.
+On both shard constraints of this release it passed.
+
+The runs that time the shards inside the top (flat timing, the hold report
+and the hand-off's model and constraint checks) take the SRAM's derates from
+the shard's own constraints through scripts/sram_derate.tcl. On a copy of
+the functional constraints without them it stopped with ``SRAM derates: none
+in constraints/udr_shard.func.sdc`` and exit code 1.
