@@ -43,10 +43,14 @@ FORCE:
 
 # SOURCES
 # The file lists are the ones that sign-off reads, so the two never differ.
+# A build of another revision names its own design files.
+TOP_DESIGN ?= designs/udr_shim.json
+SHARD_DESIGN ?= designs/udr_shard.json
 json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
-RTL_FILES := $(call json_list,designs/udr_shim.json,["files"])
-BENCH_FILES := $(call json_list,designs/udr_shim.json,["bench"]["files"])
-SHARD_RTL_FILES := $(call json_list,designs/udr_shard.json,["files"])
+json_value = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))$(2))' $(1))
+RTL_FILES := $(call json_list,$(TOP_DESIGN),["files"])
+BENCH_FILES := $(call json_list,$(TOP_DESIGN),["bench"]["files"])
+SHARD_RTL_FILES := $(call json_list,$(SHARD_DESIGN),["files"])
 
 SHARD_SDC := constraints/udr_shard.func.sdc
 TOP_SDC := constraints/udr_shim.func.sdc
@@ -72,11 +76,18 @@ include tools/tools.mk
 -include eco/revision_c.mk
 -include flow/revc.mk
 -include scripts/spares.mk
+# Revision D's patched copy is made here, before its sub-build starts, and
+# the sub-build only reads it.
+ifndef REVD_SUBBUILD
+-include eco/revision_d.mk
+endif
+-include flow/revd.mk
 
 SHARD_PLACED_DEF ?= $(BUILD)/udr_shard/place/udr_shard.def
 SHARD_PLACED_NETLIST ?= $(BUILD)/udr_shard/place/udr_shard.v
 
-.PHONY: all synth synth-shard synth-top bench xcheck equiv-shard banned-cells signoff-early ci signoff signoff-frozen
+.PHONY: all synth synth-shard synth-top bench xcheck equiv-shard banned-cells signoff-early ci signoff signoff-frozen \
+    signoff-rel13
 
 all: synth
 
@@ -108,9 +119,11 @@ xcheck: $(BUILD)/xcheck/pass
 $(STAMPS)/xcheck.stamp: $(RTL_FILES) $(BENCH_FILES) scripts/xcheck_vcd.py FORCE
 	$(call stamp)
 
+XCHECK_PERIOD_NS := $(call json_value,$(TOP_DESIGN),["clocks"][0]["period_ns"])
+
 $(BUILD)/xcheck/pass: $(STAMPS)/xcheck.stamp
 	mkdir -p $(@D)
-	$(call run_sim_vcd,$(@D),udr_tb,+test=latency +period_ns=1.176,$(@D)/latency.vcd)
+	$(call run_sim_vcd,$(@D),udr_tb,+test=latency +period_ns=$(XCHECK_PERIOD_NS),$(@D)/latency.vcd)
 	python3 scripts/xcheck_vcd.py $(@D)/latency.vcd udr_tb.dut
 	touch $@
 
@@ -129,27 +142,32 @@ banned-cells: $(SHARD_NETLIST) $(TOP_NETLIST)
 	python3 scripts/banned_cells.py $(addprefix --lef ,$(KIT_CELL_LEFS)) $^
 
 # SIGN-OFF
-signoff-early: $(SHARD_PLACED_DEF) $(TOP_NETLIST)
-	$(SIGNOFF_RUN) signoff/udr_shard.toml --early $(SHARD_PLACED_DEF) --out $(BUILD)/signoff-early/udr_shard
-	$(SIGNOFF_RUN) signoff/udr_shim.toml --early $(TOP_NETLIST) -D shard_views=$(SHARD_VIEWS) --out $(BUILD)/signoff-early/udr_shim
+SHARD_CONFIG ?= signoff/udr_shard.toml
+TOP_CONFIG ?= signoff/udr_shim.toml
 
+signoff-early: $(SHARD_PLACED_DEF) $(TOP_NETLIST)
+	$(SIGNOFF_RUN) $(SHARD_CONFIG) --early $(SHARD_PLACED_DEF) --out $(BUILD)/signoff-early/udr_shard
+	$(SIGNOFF_RUN) $(TOP_CONFIG) --early $(TOP_NETLIST) -D shard_views=$(SHARD_VIEWS) --out $(BUILD)/signoff-early/udr_shim
+
+# The released RTL keeps its checks against the locked testbench. The flow,
+# the placed shard's equivalence and early sign-off run on revision D, in its
+# own build folder. Revision D's configurations extract with the updated
+# kit's rules, which early sign-off looks for, so the kit update is made
+# before it.
 ci:
 	signoff lock
 	for config in signoff/*.toml; do signoff validate $$config; done
 	$(SIGNOFF_RUN) signoff/udr_shard.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/udr_shard
 	$(SIGNOFF_RUN) signoff/udr_shim.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/udr_shim
-	$(SIGNOFF_RUN) signoff/udr_shim_900.toml --only lock,design,bench --out $(BUILD)/signoff-ci/udr_shim-900
-	$(MAKE) revb-src
-	$(SIGNOFF_RUN) signoff/udr_shim_900b.toml --only lock,design,bench --out $(BUILD)/signoff-ci/udr_shim-900b
-	$(MAKE) revc-src
-	$(SIGNOFF_RUN) signoff/udr_shard_900c.toml --only lock,design --out $(BUILD)/signoff-ci/udr_shard-900c
-	$(SIGNOFF_RUN) signoff/udr_shim_900c.toml --only lock,design,bench --out $(BUILD)/signoff-ci/udr_shim-900c
-	$(MAKE) -j 3 --output-sync=target mutant-proofs mutant-proofs-revb mutant-proofs-revc
-	$(MAKE) place-shard
-	$(MAKE) equiv-shard
-	$(MAKE) synth-top views-shard
-	$(MAKE) signoff-early
-	python3 scripts/check_floorplan.py --level shard --lef-dir $(KIT_LEF_DIR) $(SHARD_PLACED_DEF)
+	$(MAKE) revd-src
+	$(SIGNOFF_RUN) signoff/udr_shim_900d.toml --only lock,design,bench --out $(BUILD)/signoff-ci/udr_shim-900d
+	$(SIGNOFF_RUN) signoff/udr_shard_900d.toml --only lock,design --out $(BUILD)/signoff-ci/udr_shard-900d
+	$(MAKE) -j 2 --output-sync=target mutant-proofs mutant-proofs-revd
+	$(MAKE) $(REVD_FLAGS) place-shard
+	$(MAKE) $(REVD_FLAGS) equiv-shard
+	$(MAKE) $(REVD_FLAGS) synth-top views-shard kit-update
+	$(MAKE) $(REVD_FLAGS) signoff-early
+	python3 scripts/check_floorplan.py --level shard --lef-dir $(KIT_LEF_DIR) $(REVD_BUILD)/udr_shard/place/udr_shard.def
 
 # Every level is built to GDS first. Then each sign-off run and each group of
 # the project's own checks (targets, which include flat timing, and the
@@ -215,16 +233,23 @@ test $$free_kb -ge $$(( $(SIGNOFF_DISK_GB) * 1048576 )) || { \
 $(if $(DISK_SAMPLES),scripts/disk_sample.sh $(BUILD) $(DISK_SAMPLES) $(DISK_SAMPLE_SECONDS) $$PPID >/dev/null 2>&1 &)
 endef
 
-# signoff-frozen stops at the stock-kit build. signoff goes on to the
-# kit-update ECO on the frozen final databases, the 900 MHz grade on the ECO
-# build's databases (revision A), revision B's metal-only change on the
-# grade's, revision C's on revision B's, their sign-off and the hand-off of
-# all five builds.
+# signoff builds revision D in its own build folder, signs off both of its
+# levels and runs its own checks. signoff-frozen stops at the stock-kit build
+# of the released RTL. signoff-rel13 builds the five builds of release 1.3:
+# the frozen build, the kit-update ECO on its final databases, the 900 MHz
+# grade on the ECO build's databases (revision A), revision B's metal-only
+# change on the grade's and revision C's on revision B's, with their
+# sign-off and the hand-off of all five.
+signoff:
+	$(disk_check)
+	$(MAKE) revd-build
+	$(call run_steps,$(REVD_SIGNOFF_STEPS) $(REVD_CHECK_STEPS))
+
 signoff-frozen:
 	$(MAKE) gds-shard gds-top equiv-shard xcheck banned-cells scan-shift
 	$(call run_steps,$(FROZEN_STEPS))
 
-signoff:
+signoff-rel13:
 	$(disk_check)
 	$(MAKE) gds-shard gds-top equiv-shard xcheck banned-cells scan-shift
 	$(MAKE) kit-update gds-eco eco-shard

@@ -97,12 +97,27 @@ $(TOP_GRADE)/udr_shim.gds: $(STAMPS)/grade-top-gds.stamp
 	    --block $(SHARD_GRADE)/udr_shard.gds >$(TOP_GRADE)/gds.log 2>&1 \
 	    || { tail -20 $(TOP_GRADE)/gds.log; exit 1; }
 
+# PICTURES
+# Without the spare marks, drawn as the frozen build's routed layouts are,
+# from the updated kit's views.
+$(SHARD_GRADE)/udr_shard.png: $(SHARD_GRADE)/udr_shard.def scripts/layout_picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ECO_LEFS)" PICTURE_DEF=$< \
+	    PICTURE_PNG=$(@:.png=_full.png) PICTURE_POWER=0 PICTURE_WIDTH=600 \
+	    openroad -exit -no_init scripts/layout_picture.tcl >$(@:.png=.log) 2>&1
+	convert $(@:.png=_full.png) -colors 64 $@
+
+$(TOP_GRADE)/udr_shim.png: $(TOP_GRADE)/udr_shim.def $(SHARD_GRADE)/udr_shard.lef scripts/layout_picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ECO_LEFS) $(SHARD_GRADE)/udr_shard.lef" PICTURE_DEF=$< \
+	    PICTURE_PNG=$@ PICTURE_POWER=0 PICTURE_WIDTH=1200 \
+	    openroad -exit -no_init scripts/layout_picture.tcl >$(@:.png=.log) 2>&1
+
 # TARGETS
-.PHONY: grade-shard grade-top gds-grade
+.PHONY: grade-shard grade-top gds-grade pictures-grade
 
 grade-shard: $(SHARD_GRADE)/udr_shard.gds $(SHARD_GRADE_VIEWS)
 grade-top: $(TOP_GRADE)/udr_shim.odb
 gds-grade: $(SHARD_GRADE)/udr_shard.gds $(TOP_GRADE)/udr_shim.gds
+pictures-grade: $(SHARD_GRADE)/udr_shard.png $(TOP_GRADE)/udr_shim.png
 
 # The ECO's finish writes its last extraction beside its database.
 $(SHARD_ECO)/udr_shard.spef: $(SHARD_ECO)/udr_shard.odb

@@ -27,7 +27,8 @@ HANDOFF_SDC_ENV_eco :=
 
 HANDOFF_SHARD_900 := $(BUILD)/udr_shard/grade900
 HANDOFF_TOP_900 := $(BUILD)/udr_shim/grade900
-HANDOFF_SIGNOFF_900 := $(BUILD)/signoff/udr_shard-900 $(BUILD)/signoff/udr_shim-900
+# The grade's sign-off folders are the ones that its checks read.
+HANDOFF_SIGNOFF_900 := $(GRADE_SHARD_SIGNOFF) $(GRADE_TOP_SIGNOFF)
 HANDOFF_KIT_900 := $(BUILD)/kit/asap7
 HANDOFF_FLAT_900 ?= $(BUILD)/checks/flat_timing-grade
 HANDOFF_SDC_ENV_900 := CLK_PERIOD_PS=1111

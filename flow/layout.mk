@@ -44,7 +44,21 @@ $(2)/$(4).odb: $(STAMPS)/$(1)-$(4).stamp
 endef
 
 # SHARD
+# SHARD_PIN_RECORD names the frozen outline record for a build whose shard
+# must keep the freeze's pins. The pins are then set back to their recorded
+# places as soon as the floorplan has placed them, ahead of the cells.
+SHARD_PIN_RECORD ?=
+ifeq ($(SHARD_PIN_RECORD),)
 $(eval $(call place_stage,shard,$(SHARD_PLACE),$(SHARD_ENV),1_floorplan,$(SHARD_NETLIST) $(SHARD_SDC) flow/shard/power.tcl))
+else
+$(STAMPS)/shard-1_floorplan.stamp: $(SHARD_NETLIST) $(SHARD_SDC) flow/shard/power.tcl flow/shard/floorplan.tcl \
+        flow/shard/frozen_pins.tcl $(SHARD_PIN_RECORD) $(LAYOUT_COMMON) FORCE
+	$(call stamp)
+
+$(SHARD_PLACE)/1_floorplan.odb: $(STAMPS)/shard-1_floorplan.stamp
+	$(call run_layout,$(SHARD_PLACE),flow/shard/floorplan.tcl,1_floorplan,$(SHARD_ENV))
+	$(call run_layout,$(SHARD_PLACE),flow/shard/frozen_pins.tcl,1_frozen_pins,$(SHARD_ENV) PIN_RECORD=$(SHARD_PIN_RECORD))
+endif
 $(eval $(call place_stage,shard,$(SHARD_PLACE),$(SHARD_ENV),2_scan_swap,$(SHARD_PLACE)/1_floorplan.odb))
 $(eval $(call place_stage,shard,$(SHARD_PLACE),$(SHARD_ENV),3_global_place,$(SHARD_PLACE)/2_scan_swap.odb))
 $(eval $(call place_stage,shard,$(SHARD_PLACE),$(SHARD_ENV),4_scan_stitch,$(SHARD_PLACE)/3_global_place.odb))

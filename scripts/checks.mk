@@ -3,7 +3,7 @@ include tools/checks.mk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECKS := $(BUILD)/checks
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
-SRAM_MODEL := tb/models/fakeram_256x128.v
+SRAM_MODEL := $(filter %/models/fakeram_256x128.v,$(BENCH_FILES))
 CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
 
@@ -90,7 +90,7 @@ frozen-outline-check:
 
 # MUTANT PROOFS
 # Three control mutants survive the mutation check of sign-off, in the
-# released RTL and in the patched copies of revisions B and C. These proofs
+# released RTL and in the patched copies of revisions B, C and D. These proofs
 # show that none of them changes what the block's ports see, and each has a
 # variant that must fail. They run on a copy of a source folder's rtl/ and
 # tb/formal/ with two edits, each of which must match exactly once.
@@ -102,6 +102,8 @@ mutant-proofs-revb: PROOF_SOURCE := $(BUILD)/revb/src
 mutant-proofs-revb: PROOF_FOLDER := $(MUTANT_PROOFS)-revb
 mutant-proofs-revc: PROOF_SOURCE := $(BUILD)/revc/src
 mutant-proofs-revc: PROOF_FOLDER := $(MUTANT_PROOFS)-revc
+mutant-proofs-revd: PROOF_SOURCE := $(BUILD)/revd/src
+mutant-proofs-revd: PROOF_FOLDER := $(MUTANT_PROOFS)-revd
 
 # $(call replace_once,FILE,TEXT,SED EXPRESSION)
 define replace_once
@@ -111,14 +113,15 @@ sed -i "$(3)" $(1); \
 ! grep -q -w -F -e '$(2)' $(1) || { printf 'FAIL  %s: "%s" left after the edit\n' $(1) '$(2)'; exit 1; }
 endef
 
-.PHONY: mutant-proofs mutant-proofs-revb mutant-proofs-revc
+.PHONY: mutant-proofs mutant-proofs-revb mutant-proofs-revc mutant-proofs-revd
 
 # The patched copies come from their own rules, and a copy that can't be
 # made fails its proofs.
 mutant-proofs-revb: revb-src
 mutant-proofs-revc: revc-src
+mutant-proofs-revd: revd-src
 
-mutant-proofs mutant-proofs-revb mutant-proofs-revc:
+mutant-proofs mutant-proofs-revb mutant-proofs-revc mutant-proofs-revd:
 	rm -rf $(PROOF_FOLDER)
 	mkdir -p $(PROOF_FOLDER)
 	cp -r $(PROOF_SOURCE)/rtl $(PROOF_FOLDER)/rtl
