@@ -91,7 +91,7 @@ Second review
    * - 1
      - After an entry is evicted or dropped and its key is inserted again, the plan gives no first PSN, and the peer cannot tell that the sequence restarted.
      - high
-     - The first PSN is ``{now, insert_count}`` (timestamp and the shard's insertion count) and the result is SENT_NEW, which tells the transport engine to restart the peer. The protocol models showed that ``{now, 12'h000}`` repeats within one tick.
+     - The first PSN is taken from the timestamp and the shard's insertion count (specification, section Send) and the result is SENT_NEW, which tells the transport engine to restart the peer. The protocol models showed that ``{now, 12'h000}`` repeats within one tick.
      - window (insert, give-up, insert again), sweep (age-out, insert again), the protocol models
    * - 2
      - The meaning of ``ack_psn`` and the ends of the window are open, so an acknowledgment of exactly ``oldest`` or ``next`` can be taken or dropped, and the SACK bit numbering is off by one either way.
@@ -162,8 +162,8 @@ Found by the protocol models
    * - 1
      - A first PSN of ``{now, 12'h000}`` repeats for two lives of one key that start within one tick. The peer takes the new life's first packet for a duplicate, acknowledges it, and the shim retires it undelivered.
      - high
-     - The low half of the first PSN is the shard's insertion count.
-     - the protocol models (messages_reuse), window and order (first PSNs checked against the count)
+     - The shard's insertion count is added to the timestamp in the first PSN (specification, section Send).
+     - the protocol models (messages_reuse), window and order (first PSNs checked against the count), and in revision D first_psn_stall and first_psn_reset
    * - 2
      - After a give-up or an eviction with packets still in the network, an old copy of the earlier life's first packet can restart the peer, and its acknowledgment retires a packet of the new life.
      - medium

@@ -36,7 +36,7 @@ input          requirement
 scan shift     both clocks at 100 MHz with ``scan_en`` high
 ============== ============================================================================
 
-Both clocks must run while either reset is asserted. Each reset enters a two-flop synchronizer of its own domain, and the ready outputs fall from flops, so no port carries a path from a reset port. Either reset may come alone, and ``rst_n`` and ``presetn`` may come from different reset controllers with no sequencing between them. After ``rst_n`` rises the block clears its tables and holds ``snd_req_ready`` and ``ack_ready`` low for at most 300 cycles. What the ports show during and after each reset is given in the interface specification, section Resets.
+Both clocks must run while either reset is asserted. Each reset enters a two-flop synchronizer of its own domain (``presetn`` a second one on ``clk``, which only clears the timestamp), and the ready outputs fall from flops, so no port carries a path from a reset port. Either reset may come alone, and ``rst_n`` and ``presetn`` may come from different reset controllers. The only sequencing between them is the overlap at power-up that revision D needs (interface specification, section Resets). After ``rst_n`` rises the block clears its tables and holds ``snd_req_ready`` and ``ack_ready`` low for at most 300 cycles. What the ports show during and after each reset is given in the interface specification, section Resets.
 
 The clock tree of each level is built inside the block. The clock latency from ``clk`` and ``pclk`` to the block's registers is given at each corner by the block's timing models (their clock tree path arcs).
 
@@ -54,7 +54,7 @@ retransmit                   south   590 ps        590 ps        ``BUFx4``      
 APB                          west    4.0 ns        4.0 ns        ``BUFx2``             4 fF
 ============================ ======= ============= ============= ===================== ===========
 
-The south budgets are larger because that neighbour sits across a channel. Hold is checked at SS and FF with 8 ps of uncertainty against a minimum external delay of 0. Every data input is captured by a flop and every data output leaves a flop, so the block adds no combinational path between its neighbours.
+The south budgets are larger because that neighbour sits across a channel. Hold is checked at SS and FF with 8 ps of uncertainty against a minimum external delay of 0. Every data input is captured by a flop, and every data output except ``apb_prdata`` and ``apb_pslverr`` leaves a flop. Those two are decoded from the APB inputs within the access phase and timed against the APB budgets, so the APB read path is the block's only combinational path between neighbours.
 
 Constraints at the chip level
 -----------------------------
@@ -70,7 +70,7 @@ The delay arcs (clock to output) are nominal, so the chip derates them like any 
 
 * ``clk`` has a period of 1.176 ns (1.111 ns in the 900 MHz grade) and ``pclk`` 10 ns in functional mode, and both have 10 ns in shift mode. The two clocks are asynchronous, and the block constrains its own crossings between them.
 * ``scan_en`` is held by case analysis, at 0 in functional mode and at 1 in shift mode, so no path from it is timed inside the block. The chip must switch it only while the clocks are stopped, or time it itself against the block's netlists and parasitics.
-* ``rst_n`` and ``presetn`` are asynchronous. The block bounds the wire from each reset port to its synchronizer by one core period and checks no hold on it. The chip only has to meet the minimum lengths above.
+* ``rst_n`` and ``presetn`` are asynchronous. The block bounds the wire from each reset port to its synchronizer by one core period and checks no hold on it. The chip only has to meet the minimum lengths above, and for revision D the overlap at power-up.
 * In functional mode the block takes a false path to every ``scan_out`` port. The timing model cannot carry an exception to a port, so its arcs to ``scan_out`` are timed as functional paths, and the chip repeats the false path.
 * The interface paths to the neighbours must fit in the budgets above, with the drivers and loads that the table assumes.
 
@@ -189,7 +189,7 @@ A later revision changes the ID in the same way. Every bit that goes from 1 to 0
 Revision C
 ----------
 
-Revision C corrects revision B's unlimited retry (specification and interface specification, section Revision C). A way kept at RETRY_LIMIT 15 has its deadline armed again at each retransmit, so it is retransmitted once at every expiry for as long as it is not acknowledged, where revision B retransmits it at every sweep round for 2,048 ticks and then not at all for 2,048 ticks. Its count stays at 15. A chip that sets RETRY_LIMIT to 15 should take revision C. Revision B stays released as it is, and its hand-off is unchanged.
+Revision C corrects revision B's unlimited retry (specification and interface specification, section Revision C). A way kept at RETRY_LIMIT 15 has its deadline armed again at each retransmit, so it is retransmitted once at every expiry for as long as it is not acknowledged, where revision B retransmits it at every sweep round for 2,048 ticks and then not at all for 2,048 ticks. Its count stays at 15. A chip that sets RETRY_LIMIT to 15 should take revision C or D. Revision B stays released as it is, and its hand-off is unchanged.
 
 The ID tells the revisions apart: 0x5544_5201 is revision A (and every earlier build), 0x5544_5202 revision B and 0x5544_5203 revision C. Bit 1 stays as revision B set it and bit 0 returns to revision A's value. Revision C's hand-off lies under ``build/handoff/revc``.
 
@@ -214,15 +214,24 @@ Spare cells
 
 No spare type has run out at either level. After revision C the shard keeps 334 of its 361 spare gates free and the top 777 of 779. Every logic cell lies within 20.8 um of a free spare of each type in the shard, and within 29.7 um at the top, except for the AND2 at the top, whose nearest free one lies 70.6 um from the farthest cell. Inside the clusters, revision B used up the AO21, NOR2 and NOR4 of the shard's cluster 0, the AO21 and OR2 of cluster 1, and the AOI22, BUF and OA21 of cluster 2, and the AND2 of the top's cluster 0 beside the ID decode. Revision C takes four AO21 in the shard, from clusters 4, 10, 11 and 15, and no spare at the top, so the reach of every type stays as after revision B. A spare counts as free only while every signal input is on its cluster's tie net and its output drives nothing, and the spare lists of the hand-off have a column for it.
 
+Revision D
+----------
+
+Revision D is revision C's function with three mends, to the first PSN, to the timestamp at a core reset and to STATUS while the core is in reset (specification and interface specification, section Revision D). Its ID reads 0x5544_5204. At power-up ``rst_n`` and ``presetn`` must be low together for the time that the interface specification gives in section Resets.
+
+Revision D is laid out anew at both levels, by the same stages as the ECO build and the 900 MHz grade, on the updated kit at 1.111 ns and with spare cells. It keeps the ECO build's outline, block ports, shard outline and shard pin positions, so the chip floorplan and the abstract's pins do not change. It is not a metal-only change, so a chip on revision C takes a full new mask set.
+
 Sign-off status
 ---------------
 
 All five builds passed sign-off at both levels in release-1.3, one uninterrupted ``make signoff`` on a clean checkout of commit b6e4981, whose frozen, ECO, revision A and revision B DEFs equal release-1.2's byte for byte. Flat timing across the hierarchy, with the parasitics read ahead of the constraints as sign-off reads them, is met in the frozen build by 56 ps of setup at SS and 11 ps of hold at FF, in the ECO build by 23 ps and 12 ps, in the 900 MHz grade (revision A) at 1.111 ns by 6 ps and 10 ps, in revision B by 5.8 ps and 11 ps, and in revision C by 5 ps and 11 ps. Release-1.0 read the constraints first and gave 43 ps of setup for the frozen build.
 
+These flat timing figures, and every slack of a path that starts or ends at an SRAM, rest on the SRAM's typical-only timing view, so they are estimates.
+
 The following are not covered by sign-off in any build.
 
 * Sign-off's DRC ran on a sample of 10 um windows, 36 of the shard's 160 and 350 of the top's 1,748 in release-1.0.
-* The SRAMs have no layout and are taken as their LEF pins. Their timing model exists at the typical corner only, and the constraints derate it by 10% early and late at every corner.
+* The SRAMs have no layout and are taken as their LEF pins. Their timing model exists at the typical corner only. The constraints derate its delays and its setup and hold values by the kit's scaling from TT to SS and FF, as the specification derives in section SRAM derates. Release-1.3's figures above were timed with a derate of 10% early and late on its delays alone.
 * Power and IR drop rest on the assumed 3 mW per SRAM, so they are estimates.
 * The kit's technology LEF has no antenna rules, so no antenna check was run.
 * The block's abstract and the timing models of both levels are written by the hand-off and are not judged by sign-off, which times the top from the shard models in ``shard/top_signoff`` and its own layout. The hand-off's own model check covers every timing model that it ships at the model's corner, SS, TT and FF, and holds all but the record in ``shard/top_signoff`` to its limit.

@@ -51,7 +51,7 @@ Transfer rules
 * ``snd_req_ready`` and ``ack_ready`` are flops and never depend on the valid inputs in the same cycle. A ready that is high in a cycle accepts a transfer in that cycle.
 * ``snd_rsp_valid`` has no ready. The transport engine must take every result in the cycle in which it is valid. The block never drops a result, because it holds sends back with credits.
 * Once ``rtx_valid`` is high, ``rtx_valid``, ``rtx_key`` and ``rtx_psn`` stay stable until a ``clk`` edge at which ``rtx_ready`` is high. The only exception is a core reset, which clears ``rtx_valid`` without a transfer.
-* ``rtx_ready`` may be low for any time. Retransmits then wait, sweeps stop and the timestamp stops (section Collisions and limits). Sends and acknowledgments are not affected.
+* ``rtx_ready`` may be low for any time. Sends and acknowledgments are not affected, and what waits is given in section Collisions and limits.
 * With both sources offering a request every cycle on uniformly hashed keys and the sweeper at its default rate, at least 99% of cycles accept a send, and at least 99% accept an acknowledgment.
 
 Send result
@@ -63,7 +63,7 @@ Send result
 0                      SENT       PSN               hit, PSN assigned
 1                      STALLED    0                 hit, 32 PSNs outstanding, entry unchanged
 2                      NO_ENTRY   0                 miss, no invalid or idle way, nothing changed
-3                      SENT_NEW   P0                miss, entry inserted, ``P0 = {now, insert_count}``
+3                      SENT_NEW   P0                miss, entry inserted, P0 as the specification gives it (section Send)
 ====================== ========== ================= ==================================================
 
 Every accepted send returns exactly one result with its tag. Without contention the result is sampled by the transport engine at the 9th ``clk`` edge after the accept edge, on either cycle parity and after any idle gap. Under load the latency grows, and results from different shards may leave in any order. Results for one shard, and so for one key, leave in acceptance order.
@@ -95,7 +95,7 @@ offset    name             access bits   reset         meaning
 * The effective sweep interval is ``min(max(SWEEP_INTERVAL, 16), 8 * max(TICK, 4) - 1)`` cycles.
 * A write reaches the core within 24 ``pclk`` cycles after its access completes. Until then the core uses the previous value. When a register is written twice within that time the core may never use the first value.
 * The counters live in the core, wrap at 2^32, are cleared by ``rst_n`` only, and reach APB as snapshots through the status crossing. A read returns a snapshot at most 24 ``pclk`` cycles old.
-* STATUS[0] is 1 when every shard has finished its table clear since the last core reset, as of the last snapshot. STATUS[1] is 1 when the core has captured a configuration sent after the last reset of either domain, as of the last snapshot. Both read 0 after either reset until a snapshot says otherwise.
+* STATUS[0] is 1 when every shard has finished its table clear since the last core reset, as of the last snapshot. STATUS[1] is 1 when the core has captured a configuration sent after the last reset of either domain, as of the last snapshot. Both read 0 after an APB reset, and after a core reset from the time that section Core reset alone gives, until a snapshot says otherwise.
 
 ``apb_pslverr`` is high in the access phase, with ``apb_prdata`` 0, in exactly these cases:
 
@@ -138,7 +138,8 @@ window across 2^24 (``oldest`` 0xFFFFFE, ``next`` 0x000002)           all arithm
 acknowledgment on an empty window with ``ack_psn = next``             accepted. Only the age is refreshed
 deadline equal to ``now``                                             passed. The next visit of the set retransmits
 sweeps disabled over 2,048 ticks past a deadline                      the deadline looks future again. After re-enable it is found up to 4,096 ticks late
-``rtx_ready`` low                                                     ``rtx_*`` hold. Once a shard's 4 retransmit credits are in use, sweeps wait and ``now`` stops
+``rtx_ready`` low                                                     ``rtx_*`` hold. While any retransmit waits, the next due sweep waits and ``now`` stops. First
+                                                                      PSNs keep the bound of the specification, section Send
 several shards produce results in one cycle                           one result per cycle, oldest first by arrival at the merge, ties to the lower shard
 configuration written while requests are in flight                    an operation uses the value that the core holds when the operation is applied
 ===================================================================== ===============================================================================================
@@ -146,13 +147,14 @@ configuration written while requests are in flight                    an operati
 Resets
 ------
 
-Each reset is asserted asynchronously at its port and both assertion and release pass through a two-flop synchronizer in its own domain. No port accepts a transfer while the logic behind it is in reset. The ready of a domain falls one edge before its logic is reset, and rises no earlier than the edge at which its logic leaves reset. Both clocks must run during either reset.
+Each reset is asserted asynchronously at its port and both assertion and release pass through a two-flop synchronizer in its own domain (``presetn`` also through one on ``clk``, which only clears the timestamp). No port accepts a transfer while the logic behind it is in reset. The ready of a domain falls one edge before its logic is reset, and rises no earlier than the edge at which its logic leaves reset. Both clocks must run during either reset.
 
 ========================== ========================================================
 reset                      minimum length
 ========================== ========================================================
 ``rst_n``                  32 ``clk`` cycles
 ``presetn``                4 ``pclk`` cycles
+both together, at power-up 8 ``clk`` cycles in which ``rst_n`` and ``presetn`` are both low
 ========================== ========================================================
 
 The derivation is in the specification, section Minimum reset lengths. Shorter pulses are not supported.
@@ -166,8 +168,9 @@ Edges are ``clk`` edges counted from the fall of ``rst_n``. Each figure is one e
 * At edge 4 the top's logic is reset. ``snd_rsp_valid`` and ``rtx_valid`` are 0 from edge 4 and their data outputs are 0. At edge 6 the shards are reset. All results and retransmits still in flight are lost.
 * While ``rst_n`` is low all core outputs stay at 0.
 * After ``rst_n`` rises the shards clear their tables in 256 cycles. ``snd_req_ready`` and ``ack_ready`` rise together, at most 300 edges after ``rst_n`` rises, and a transfer in the first cycle with ready high is accepted. The table is empty, so the first send on every key returns SENT_NEW.
-* The timestamp and the sweep pointer restart at 0, and the first sweep is issued one interval after ready rises.
-* The APB side keeps running and keeps its register values. Counter snapshots show the old values until the first status transfer after the reset, then restart from 0. STATUS reads 0 until the core has cleared its tables and captured the configuration again.
+* The timestamp is not cleared. It steps ahead once at edge 5, by the ticks that the specification gives in section Timestamp and sweeper, holds while the core is in reset, and counts on from the release of the core reset, through the table clear, at the TICK that the core holds. The sweep pointer restarts at 0, and the first sweep is issued one interval after ready rises.
+* The insertion count of every shard restarts at 0.
+* The APB side keeps running and keeps its register values. Counter snapshots show the old values until the first status transfer after the reset, then restart from 0. STATUS reads 0 from at most 3 ``pclk`` cycles after the top's logic is reset (edge 4) until the first status transfer after the release. Bit 1 then returns once the core has captured the configuration again, and bit 0 once it has cleared its tables.
 * The core uses the reset values of the register table until the first configuration transfer after the reset, which completes within 24 ``pclk`` cycles, before ready rises. Every request accepted after a core reset therefore sees the APB configuration.
 
 APB reset alone
@@ -177,7 +180,7 @@ Edges are ``pclk`` edges counted from the fall of ``presetn``, one later when th
 
 * At edges 1 to 3 ``apb_pready`` may still be high and an access completing at these edges completes normally. A write made there is then lost to the reset.
 * ``apb_pready`` is low after edge 3, and the APB logic is reset at edge 4. While ``presetn`` is low ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are 0.
-* After ``presetn`` rises ``apb_pready`` is high after the third ``pclk`` edge, and an access in the first cycle with ``apb_pready`` high completes normally.
+* After ``presetn`` rises ``apb_pready`` is high after the third ``pclk`` edge, and an access in the first cycle with ``apb_pready`` high completes normally. An access whose access phase is still open when ``apb_pready`` rises completes in that cycle, and a write takes effect.
 * Every rw register returns to its reset value. The core keeps running on its old configuration until the first configuration transfer after the reset, within 24 ``pclk`` cycles after ``presetn`` rises, and then uses the reset values. Core traffic is not interrupted.
 * Counter snapshots and STATUS read 0 until the first status transfer after the reset, then show the core's running counters, which the APB reset does not clear.
 
@@ -185,6 +188,8 @@ Both resets
 ~~~~~~~~~~~
 
 Each domain behaves as above. When both are released, the core first uses the reset values and then, within 24 ``pclk`` cycles after the later release, whatever the APB registers hold. A reset of either domain in any cycle of a transfer between the clocks neither creates nor loses a transfer. It can repeat one, which is harmless because every transfer carries the whole configuration or the whole status.
+
+The timestamp, and with it the first-PSN sequence of every shard, restarts at 0 only at a reset of both domains together, which power-up must provide for the time in the table above. The bound on first PSNs in the specification's section Send does not span such a reset.
 
 Scan
 ----
@@ -194,7 +199,7 @@ In shift mode ``scan_en`` is high and both clocks run at 100 MHz. Chain ``c`` be
 Revision B
 ----------
 
-Revision B is seen at the ports exactly as above, except for the two registers and the retry limit cases below.
+Revision B is seen at the ports exactly as above, except for revision D's three mends (section Revision D), the two registers and the retry limit cases below.
 
 ========= ================ ====== ====== ============= ========================================================
 offset    name             access bits   reset         meaning
@@ -249,3 +254,20 @@ a way at count 15 expires while an acknowledgment for it is in flight as for any
                                                                       acknowledgment first and no retransmit when it made progress. The deadline is the one that the
                                                                       later of the two armed
 ===================================================================== ===============================================================================================
+
+Revision D
+----------
+
+Revision D is seen at the ports as revision C, except for ID and three mends that the sections above state:
+
+* the first PSN of a new entry (specification, section Send),
+* the timestamp, the insertion count and STATUS at a core reset (section Core reset alone),
+* the restart of the timestamp at a reset of both domains together, with its length at power-up (sections Resets and Both resets).
+
+Revision C and the builds before it differ from the sections above in these points, as the specification gives in section Revision D. Revision D is laid out anew, by the same stages as the ECO build and the 900 MHz grade, and keeps the ECO build's outline, ports and shard pin positions.
+
+========= ================ ====== ====== ============= ========================================================
+offset    name             access bits   reset         meaning
+========= ================ ====== ====== ============= ========================================================
+0x030     ID               ro     [31:0] 0x5544_5204   block identifier
+========= ================ ====== ====== ============= ========================================================

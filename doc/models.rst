@@ -35,7 +35,7 @@ The peer keeps the next expected PSN, a receive bitmap and the first PSN of its 
      - ``RETRY_LIMIT``, 7 after reset
    * - first PSN of a life
      - any free value
-     - ``{now[11:0], 12'h000}``
+     - as the specification gives it (section Send)
 
 Deadlines and ages are not timed. A deadline may pass at any moment while packets are outstanding, and an idle entry may be aged out or evicted at any moment. This covers every timeout setting, including ones shorter than the round trip.
 
@@ -206,7 +206,7 @@ Findings
 
 The read phase and the single bypass hold as planned. With a read at r, the write at r+3 and the next read at r+2 or at r+4 and later, the port is never asked for both in one cycle. The update register holds the only write that a later read can miss, so one entry is enough. Removing the bypass or allowing a read at r+3 breaks the model at once.
 
-The first PSN of a new life is the weak point of the message protocol. The rule ``{now[11:0], 12'h000}`` gives the same first PSN to two lives of one key that start in one tick, or exactly 4096 ticks apart. One tick is 850 cycles after reset, and eviction of the oldest idle way under set pressure can remove and re-insert a key well within that. ``messages_reuse`` shows the result in nine steps:
+The first PSN of a new life is the weak point of the message protocol. A first PSN taken from the timestamp alone (``{now[11:0], 12'h000}``) is the same for two lives of one key that start in one tick, and eviction of the oldest idle way under set pressure can remove and re-insert a key well within a tick (850 cycles at the default TICK). ``messages_reuse`` shows the result in nine steps:
 
 #. Life 1 starts at PSN 0. The peer receives it and restarts at 0, expecting 1, and the acknowledgment empties the window.
 #. The idle entry is evicted, and the key is inserted again at PSN 0.
@@ -217,7 +217,7 @@ A peer that restarts on every marked packet instead goes back to the start of it
 
 ``messages_stale`` shows a second path. After a give-up, an old copy of the earlier life's first packet is still in flight when the key is re-inserted, and it reaches the peer before the new life's first packet. The peer starts on it, and its acknowledgment retires the new life's first packet. The shim sets no quiet time before a key can be inserted again, so this case needs a bound on the network lifetime, or a peer that can order lives by their first PSN.
 
-We have not changed the rule in this model. One way out is to take the low 12 bits of the first PSN from a per-shard insertion counter, which gives every insertion within a tick its own first PSN, and to let the peer restart only on a first PSN newer than its own in serial order.
+The model leaves the first PSN free and assumes ``FRESH_FIRST``. The block's rule, given in the specification's section Send, adds the shard's insertion count to the timestamp, so that two lives of one key get different first PSNs within the bound given there. That is the first half of ``FRESH_FIRST``. The second half keeps the new life's first two PSNs out of the range that the peer still accepts for the earlier life, which depends on how far that life ran. The shim no longer holds that once the entry is gone, so the second half stays an assumption on the network and the peer, as ``QUIET_REINSERT`` does.
 
 Decisions
 ---------
@@ -243,7 +243,7 @@ Left out
 Tests from the models
 ---------------------
 
-Each counterexample is a directed test at the shard ports. Cycles count the shard's input register, so the testbench drives each request on the ports one cycle earlier. ``cfg_now`` is held at a value N, which gives the first PSN P0 = N x 4096. Key A and key B map to the same set.
+Each counterexample is a directed test at the shard ports. Cycles count the shard's input register, so the testbench drives each request on the ports one cycle earlier. ``cfg_now`` is held, and P0 is the first PSN that the specification's section Send gives for the first insertion of the test. Key A and key B map to the same set.
 
 **Forwarding to a read at r+2** (``pipeline_nobypass``)
 
@@ -295,4 +295,4 @@ Both request queues are kept full with requests to one set, and a sweep of anoth
 
 **First PSN of a re-inserted key** (``messages_reuse``)
 
-Within one tick, A is inserted and acknowledged up to ``next``, so it is idle. B, C and D of the same set are inserted and left with one packet outstanding. A send to E evicts A. E is then acknowledged to idle, and a send to A evicts E and returns SENT_NEW. The testbench compares both SENT_NEW PSNs for A with the first-PSN rule of the specification. With the present rule both are P0, which is the hazard described under Findings. A further test should advance ``cfg_now`` by exactly 4096 ticks between the two lives.
+Within one tick, A is inserted and acknowledged up to ``next``, so it is idle. B, C and D of the same set are inserted and left with one packet outstanding. A send to E evicts A. E is then acknowledged to idle, and a send to A evicts E and returns SENT_NEW. The testbench compares both SENT_NEW PSNs for A with the first-PSN rule of the specification, which gives P0 and P0 + 5 here, where a first PSN from the timestamp alone gives P0 twice (the hazard described under Findings). A further test should hold ``cfg_now`` across 4,096 insertions of the shard between the two lives, which must then start 4,096 apart.

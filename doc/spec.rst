@@ -5,7 +5,7 @@ The shim keeps the reliability state of every destination of one 400G port of th
 
 The block runs at 850 MHz (``clk``, 1.176 ns) at SS, 0.63 V, 100 C in ASAP7. It sustains one send and one acknowledgment per cycle on uniformly hashed keys with the sweeper running, and returns a send result at most 9 cycles after the request without contention. The ports, registers and every collision case are specified in the interface specification. Throughout, "edge n" counts clock edges from the edge that accepts a request (valid and ready both high).
 
-All sizes below are first estimates from the architecture and the kit views. They will be corrected from the first synthesis and the first placement, and figures that rest on the ``fakeram_256x128`` abstract or its typical-only timing model are estimates too.
+All sizes below are first estimates from the architecture and the kit views. They will be corrected from the first synthesis and the first placement, and figures that rest on the ``fakeram_256x128`` abstract or its typical-only timing model are estimates too (section SRAM derates).
 
 Entry and operations
 --------------------
@@ -32,10 +32,14 @@ Send
 
 * Hit (valid and all 24 key bits equal), window below 32: the result is SENT with PSN ``next``, and ``next`` is incremented. When the window was 0, the deadline is armed at ``now + timeout`` (mod 4096). The age is set to ``now[11:5]``.
 * Hit, window 32: the result is STALLED with PSN 0 and the entry is unchanged.
-* Miss: the entry is written into the lowest-numbered invalid way, or else into the idle way with the largest idle age (ties to the lowest way). The new entry has ``oldest = P0``, ``next = P0 + 1``, an empty bitmap, deadline ``now + timeout``, retry count 0 and age ``now[11:5]``, where ``P0 = {now[11:0], insert_count[11:0]}`` and ``insert_count`` counts the insertions of the shard since the core reset (0 for the first). The result is SENT_NEW with PSN P0. SENT_NEW tells the transport engine that the peer must restart its expected PSN at P0.
+* Miss: the entry is written into the lowest-numbered invalid way, or else into the idle way with the largest idle age (ties to the lowest way). The new entry has ``oldest = P0``, ``next = P0 + 1``, an empty bitmap, deadline ``now + timeout``, retry count 0 and age ``now[11:5]``, where ``P0 = ({now, 12'h000} + insert_count) mod 2^24`` and ``insert_count`` is a 24-bit count, wrapping, of the insertions of the shard since the core reset (0 for the first). ``P0[11:0]`` is therefore ``insert_count[11:0]`` and ``P0[23:12]`` is the 12-bit sum ``now + insert_count[23:12]``. The result is SENT_NEW with PSN P0. SENT_NEW tells the transport engine that the peer must restart its expected PSN at P0.
 * Miss with no invalid and no idle way: the result is NO_ENTRY with PSN 0 and nothing changes.
 
-The first PSN is taken from the timestamp and the shard's insertion count, so that a destination that was evicted and inserted again starts far from its earlier numbers. The protocol models showed that the timestamp alone repeats for two lives of one key that start within one tick, which an eviction under set pressure can cause, and the peer then takes the new first packet for a duplicate. With the count in the low half, two lives of one key get the same P0 only if they start a multiple of 4,096 ticks apart and exactly a multiple of 4,096 insertions of that shard apart. A stale packet of an earlier life that is still in the network when the key is inserted again is not prevented: the shim keeps no quiet time before re-insertion, so the network's packet lifetime must be shorter than the time an entry takes to go idle and age out or be evicted.
+The first PSN is taken from the timestamp and the shard's insertion count, so that a destination that was evicted and inserted again starts at a first PSN other than its earlier one. The protocol models showed that the timestamp alone repeats for two lives of one key that start within one tick, which an eviction under set pressure can cause, and the peer then takes the new first packet for a duplicate.
+
+Each shard hands out first PSNs from a 24-bit sequence that advances by 1 at each insertion and by 4,096 at each tick, and a core reset steps the timestamp ahead so far that the sequence resumes beyond every value handed out before the reset (section Timestamp and sweeper). Counted without wrap the sequence only grows, so two lives of one key get different first PSNs unless ``4,096 x T + I >= 16,777,216``, where T counts the ticks between their starts (a core reset's step included) and I the insertions of their shard between them. Lives that start fewer than 2,048 ticks apart with fewer than 8,388,608 insertions of the shard between them always differ. The bound holds for any time that ``rtx_ready`` stays low and across core resets alone. A reset of both domains together restarts the sequence at 0 (section Minimum reset lengths), and the bound does not span it.
+
+A stale packet of an earlier life that is still in the network when the key is inserted again is not prevented: the shim keeps no quiet time before re-insertion, so the network's packet lifetime must be shorter than the time an entry takes to go idle and age out or be evicted.
 
 Acknowledgment
 ~~~~~~~~~~~~~~
@@ -130,6 +134,33 @@ The compare stage is the tight path. It holds the SRAM clock-to-output, the bypa
 
 The arbiter issues from the order FIFO. A pending sweep is taken when no request waits, or when it has waited 4 cycles, and only when the shard's retransmit staging queue (4 entries, drained one per cycle without back-pressure) is empty.
 
+SRAM derates
+~~~~~~~~~~~~
+
+The ``fakeram_256x128`` view exists at TT only (0.7 V, 25 C). It gives 218 ps from ``clk`` to ``rd_out`` at any slew and load, and 50 ps of setup and of hold at every input. We derate it by the kit's own scaling from TT to SS and FF of comparable arcs, read where the SRAM works in the routed shard: clock slews of 22 ps (FF) to 44 ps (SS), 0.4 to 14.4 fF on ``rd_out``, and data slews from 14 ps to past the tables' last index of 320 ps. The comparable arcs are the clock to output of DFFHQNx1 to x3, SDFHx1 to x3 and ICGx1, the delays of BUFx2, x4 and x8 and INVx1, x2 and x4, and the setup and hold values of the same flops and clock gate, all in the R, L and SL flavours. Check values under 25 ps (half the SRAM's) are left out, because a few picoseconds give no meaningful ratio. At these points the delays scale by 1.24 to 1.56 to SS and by 0.68 to 0.83 to FF, setup values by 0.88 to 1.68 to SS, and hold values by 1.36 to 1.55 to SS and by 0.87 to 1.01 to FF.
+
+The timer scales the SRAM's clock to output by the ``-cell_delay`` derates, its setup value by the late ``-cell_check`` derate and its hold value by the early one. A larger check value is the pessimistic one at either corner, so both check derates lie above 1. Each derate is the widest ratio, unrounded, with the 5% of on-chip variation multiplied in, since the SRAM's own derate replaces the global one, and is rounded away from 1 to two places. The same values apply at every corner, because the layout flow times the slow and fast corners in one session, and they keep sign-off's floor for a typical-only view (late 1.10, early 0.90). ``scripts/sram_derate.py`` prints the ratios and the derates and fails on an SDC whose SRAM derates are less pessimistic.
+
+================  ===========================  =====  ==========  ==========  ==========  ==========  ==============================
+cell              arc, at                      TT     SS          FF          SS/TT       FF/TT       derate set
+================  ===========================  =====  ==========  ==========  ==========  ==========  ==============================
+SDFHx1 (R)        CLK to QN rise,              72.4   104.7       52.0        1.44        0.72
+                  44 ps, 2.9 fF
+BUFx4 (R)         A to Y rise,                 36.6   47.9        28.5        1.31        0.78
+                  44 ps, 2.9 fF
+ICGx1 (R)         CLK to GCLK rise,            71.6   112.0       48.9        1.56        0.68        late delay 1.56 x 1.05 = 1.65,
+                  22 ps, 14.4 fF                                                                      early delay 0.68 x 0.95 = 0.64
+SDFHx1 (R)        SE setup rise,               32.5   54.6        18.5        1.68        0.57        late check 1.68 x 1.05 = 1.77
+                  data 320 ps, clock 44 ps
+DFFHQNx3 (SL)     D hold fall,                 37.4   58.0        37.9        1.55        1.01        early check 1.55 x 1.05 = 1.63
+                  data 320 ps, clock 22 ps
+fakeram_256x128   ``clk`` to ``rd_out``,       218    360, 140    360, 140    1.65, 0.64  1.65, 0.64  estimate
+                  late and early
+fakeram_256x128   setup, hold                  50     88.5, 81.5  88.5, 81.5  1.77, 1.63  1.77, 1.63  estimate
+================  ===========================  =====  ==========  ==========  ==========  ==========  ==============================
+
+Times are in ps. The SRAM's rows give its timing as derated, which is the same at SS and FF. Every figure that rests on the SRAM view is an estimate, because no SS or FF view of the macro exists, it need not scale like standard cells, and its output slew keeps the typical values.
+
 Flow control and depths
 -----------------------
 
@@ -198,9 +229,9 @@ The result buffer in the merge has one entry per result credit and the retransmi
 Timestamp and sweeper
 ---------------------
 
-``now`` is a 12-bit counter that advances once every ``TICK_eff = max(TICK, 4)`` cycles. The default TICK of 850 makes a tick 1 us, the default TIMEOUT of 100 ticks 100 us, and an age unit of 32 ticks 32 us, so the default AGE_LIMIT of 16 ages out a way after 512 us to 544 us idle. The longest timeout is 2,047 ticks, which is 2.05 ms at the default tick and 157 ms at the largest TICK.
+``now`` is a 12-bit counter that advances once every ``TICK_eff = max(TICK, 4)`` cycles. A new TICK applies to the running tick, so one below the cycles already counted ends the tick at once. The default TICK of 850 makes a tick 1 us, the default TIMEOUT of 100 ticks 100 us, and an age unit of 32 ticks 32 us, so the default AGE_LIMIT of 16 ages out a way after 512 us to 544 us idle. The longest timeout is 2,047 ticks, which is 2.05 ms at the default tick and 157 ms at the largest TICK.
 
-The sweeper issues one sweep every ``SWEEP_INTERVAL_eff = min(max(SWEEP_INTERVAL, 16), 8 * TICK_eff - 1)`` cycles, counted only while time runs, and visits set ``sweep_ptr`` in every shard before incrementing the pointer. The default interval of 64 cycles gives a round of 256 x 64 = 16,384 cycles (19.3 us, 19 ticks), so a retransmit leaves at most 19 ticks after its deadline. A sweep takes one issue slot of 2 cycles every 64 cycles in every shard, 3.1% of its capacity. CTRL.sweep_enable at 0 stops sweeps while time keeps running.
+The sweeper issues one sweep every ``SWEEP_INTERVAL_eff = min(max(SWEEP_INTERVAL, 16), 8 * TICK_eff - 1)`` cycles, counted only while time runs, and visits set ``sweep_ptr`` in every shard before incrementing the pointer. The default interval of 64 cycles gives a round of 256 x 64 = 16,384 cycles (19.3 us, 19 ticks), so a retransmit leaves at most 19 ticks after its deadline. A sweep takes one issue slot of 2 cycles every 64 cycles in every shard, 3.1% of its capacity. CTRL.sweep_enable at 0 stops sweeps while time keeps running. The pointer holds meanwhile, and the first sweep after sweep_enable returns to 1 is issued one interval after the core takes it. A new interval applies to the running count, so one below the cycles already counted makes the next sweep due at once.
 
 A deadline counts as passed for the 2,048 values of ``now`` from the deadline on, and then looks like a future one again because ``now`` wraps at 4,096. A sweep that visits a set less often than every 2,048 ticks can therefore step over the passed window on every round and never retransmit. We prevent this in two ways:
 
@@ -211,7 +242,9 @@ A cap of exactly ``8 * TICK_eff`` would give a round of exactly 2,048 ticks at t
 
 Because ``now[11:5]`` wraps after 128 age units and AGE_LIMIT is at most 63, a sweep round of at most 64 units always sees an idle way while its idle age lies between AGE_LIMIT + 1 and 127.
 
-After a core reset ``now`` and ``sweep_ptr`` start at 0, and the first sweep is issued one interval after every shard has finished its table clear.
+A core reset does not clear ``now``. It steps ``now`` ahead once, by ``floor(S / 4096) + 2`` ticks, where S is a 24-bit count, wrapping, of the SENT_NEW results returned on ``snd_rsp_*`` since the previous core reset, and S then restarts at 0. ``now`` holds its value while the core is in reset and counts on from the release, through the table clear, at the TICK that the core holds (the reset value until the first configuration transfer). The step puts every shard's first-PSN sequence (section Send) beyond each value that it handed out before the reset, because ``4,096 x (now + floor(S / 4096) + 2) > 4,096 x now + S + 4,096`` and the insertions whose results the reset loses are far fewer than 4,096. The tables are empty after the reset and deadlines and ages are relative to ``now``, so the step changes nothing else. ``sweep_ptr`` restarts at 0, and the first sweep is issued one interval after every shard has finished its table clear.
+
+``now`` and S return to 0 only while the core is in reset and ``presetn`` is low as well. ``presetn`` reaches the ``clk`` domain for this through a two-flop synchronizer of its own, and power-up must hold both resets low together (section Minimum reset lengths).
 
 Clocks, resets and crossings
 ----------------------------
@@ -220,7 +253,7 @@ Clocks, resets and crossings
 * ``pclk`` at 100 MHz is asynchronous to ``clk`` and drives only the APB slave and its half of the crossings, in the west column.
 * In scan shift both clocks run at 100 MHz with ``scan_en`` high.
 
-Each reset port enters a two-flop synchronizer in its own domain, with synchronous assertion and release (``udr_reset_sync``). The synchronizer output clears the ready flop of the domain at the next edge, and the rest of the domain is reset one edge later through a further flop. The ready output therefore falls from a flop, never asynchronously, and the logic behind it clears one edge after the ready has fallen. A transfer that completes in the edges before that is discarded by the reset. On release the same order holds. The ready flop may rise when the synchronizer releases, and the logic leaves reset at the same edge at which the first transfer can complete. The core reset reaches the shards through two more flops in the centre column.
+Each reset port enters a two-flop synchronizer in its own domain, with synchronous assertion and release (``udr_reset_sync``). The synchronizer output clears the ready flop of the domain at the next edge, and the rest of the domain is reset one edge later through a further flop. The ready output therefore falls from a flop, never asynchronously, and the logic behind it clears one edge after the ready has fallen. A transfer that completes in the edges before that is discarded by the reset. On release the same order holds. The ready flop may rise when the synchronizer releases, and the logic leaves reset at the same edge at which the first transfer can complete. The core reset reaches the shards through two more flops in the centre column. Two more synchronizers cross between the domains without resetting anything: ``presetn`` enters one on ``clk``, whose output only lets a reset of both domains clear the timestamp (section Timestamp and sweeper), and the core's reset state enters one on ``pclk``, which holds STATUS at 0 while the core is in reset.
 
 Configuration crosses from ``pclk`` to ``clk`` and status (the counters and core ready) from ``clk`` to ``pclk``. Each crossing is a four-phase level handshake that runs continuously:
 
@@ -229,6 +262,8 @@ Configuration crosses from ``pclk`` to ``clk`` and status (the counters and core
 #. The sender lowers ``req`` on the synchronized ``ack``, and the receiver lowers ``ack`` on the synchronized ``req`` low.
 
 The holding registers and the synchronizer flops (``udr_sync``, two flops) are not reset, so a reset never changes data under a capture. ``req`` and ``ack`` are reset with their domain. Because the loop runs continuously, a reset of either side neither creates nor loses a transfer. It at most repeats one, and the whole configuration is sent again within one round. One round is four synchronized crossings of at most 3 edges each, about 6 pclk and 6 clk cycles or 67 ns. The core's configuration equals the APB registers at most two rounds after a write completes or after the later reset ends, and the interface specification allows 24 ``pclk`` cycles for it.
+
+The core's reset state (the output of its reset synchronizer) also crosses to ``pclk``, through a two-flop synchronizer of its own, and qualifies STATUS as the interface specification gives in section Core reset alone.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -240,8 +275,11 @@ Both clocks must run during either reset.
 * The synchronizer sees a clean low after at most 2 edges, and the pulse then keeps its length through the ready flop, the logic flop and the two stages to the shards. Each stage needs only one edge in reset.
 * The top must see every shard's ``init_done`` low before it leaves reset. The shards enter reset 2 edges after the top's logic and their ``init_done`` reaches the top one edge later, which needs 4 cycles.
 * The status crossing sets the bound. When the core's ``req`` falls by reset just after it rose, the APB side may still capture on that ``req`` until 3 ``pclk`` edges later (synchronizer and edge detect), that is 30 ns or 25.5 ``clk`` cycles. The core must not reload its holding register before then, so its reset must last longer. 32 cycles (37.6 ns) leave 7.6 ns of margin, which also covers the two ``clk`` edges that the core's own synchronized ``ack`` needs when the capture did happen.
+* The APB side's synchronizer of the core's reset state sees every core reset that lasts longer than one ``pclk`` cycle (10 ns), and 32 cycles (37.6 ns) last more than three of them.
 
 ``presetn`` must stay low for at least 4 ``pclk`` cycles. The synchronizer needs 2 of them. When the APB's configuration ``req`` falls by reset, the core captures within 3 ``clk`` edges (3.5 ns), far inside one ``pclk`` cycle.
+
+At power-up ``rst_n`` and ``presetn`` must also be low together for at least 8 ``clk`` cycles, so that ``now`` and the count S behind its step start at 0 (section Timestamp and sweeper). The clear needs the core's logic in reset and the ``clk`` copy of ``presetn`` low at one ``clk`` edge. After the later of the two falls the core's logic is in reset within 5 edges and the copy is low within 3, and both stay low for at least 2 edges after the earlier rise, so 8 cycles of overlap give the clear at least four edges. A later reset of both domains that overlaps as long restarts them too, and a shorter overlap may not.
 
 The table clear starts after release. Each shard writes all 256 sets of its four SRAMs to zero in 256 cycles and then raises ``init_done``. ``snd_req_ready`` and ``ack_ready`` stay low until every shard has done so, about 265 cycles after ``rst_n`` rises and at most 300.
 
@@ -384,7 +422,7 @@ Chains were stitched by place before the clock tree existed, so neighbours in a 
 Spare cells
 ~~~~~~~~~~~
 
-The grade is also revision A, the base layers of later revisions. A later change of function is made in metal only, from spare gates that revision A places and ties off. A cluster holds 19 gates of the types that the synthesized logic uses most, none of them banned, all in the base flavour (R):
+The grade is also revision A, the base layers of the later metal-only revisions. A later change of function can be made in metal only, from spare gates that revision A places and ties off. A cluster holds 19 gates of the types that the synthesized logic uses most, none of them banned, all in the base flavour (R):
 
 ===========  =====  =================================================
 cell         count  use
@@ -414,7 +452,7 @@ Before the clusters were placed, we measured the slack at the registers that rev
 Revision B
 ----------
 
-Revision B is a later change of function, made as a metal-only change of the 900 MHz grade's layout. Revision A is the grade with its spare cells. Everything above holds for revision B, with two changes:
+Revision B is a later change of function, made as a metal-only change of the 900 MHz grade's layout. Revision A is the grade with its spare cells. Everything above except revision D's three mends (section Revision D) holds for revision B, with two changes:
 
 * ID reads 0x5544_5202.
 * RETRY_LIMIT 15 means no limit. A valid way with packets outstanding whose deadline has passed is retransmitted at every visit of its set and is never dropped. Its count rises to 15 and stays there. RETRY_LIMIT 0 to 14 behave as before.
@@ -551,6 +589,21 @@ The patched testbench replaces revision B's cases in the sweep run. They run at 
 * After round 28 the set of four has had 18 expiries and the two later ways 17 and 16. An acknowledgment with progress clears the count of the two-packet way, and TIMEOUT returns to 16 and RETRY_LIMIT is lowered to 3. The two-packet way is retransmitted exactly three more times, a round apart, before it is dropped. No other way is retransmitted again, and each is dropped at its next expiry.
 
 The reference model follows every arming of a deadline (an insertion, a send into an empty window, an acknowledgment with progress and a retransmit), with TIMEOUT as it was and the earliest edge at which it can have happened: the request's acceptance, or 48 edges before the retransmit left ``rtx_*`` (with ``rtx_ready`` high, as in these cases). At RETRY_LIMIT 15 it fails a retransmit that comes before that deadline, counting at most one tick for every TICK cycles and one tick more. RETRANSMITS and GIVEUPS are compared before the limit is lowered and after the ways are dropped, and the APB run reads the new ID. The new cases fail on revision B's RTL and on a copy of revision C's RTL in which the kept way takes the retransmit's increment (the record Project checks seen to fail, section Revision C's sweep run).
+
+Revision D
+----------
+
+Revision D is revision C's function with three mends, and the ID reads 0x5544_5204. Everything that holds for revision C holds for revision D, except these, which the sections above state:
+
+* The first PSN adds a 24-bit insertion count to the timestamp, with the bound given in section Send.
+* A core reset steps ``now`` ahead instead of clearing it, and ``now`` returns to 0 only when both resets are low together (sections Timestamp and sweeper and Minimum reset lengths).
+* STATUS reads 0 while the APB side sees the core in reset (interface specification, section Core reset alone).
+
+In revision C and every earlier build, ``insert_count`` has 12 bits and ``P0 = {now, insert_count}``, every core reset clears ``now``, which then counts from 0 at the release, and STATUS keeps its last snapshot while the core is in reset. The power-up overlap of the two resets does not apply to them.
+
+Revision D's RTL and testbench changes are one more patch, which the build applies after revision C's to a copy of its own. The copies of revisions B and C stay as they are.
+
+Revision D is not a metal-only change. Both levels are laid out anew from the patched RTL by the same stages as the ECO build and the 900 MHz grade, on the updated kit, with ``clk`` at 1.111 ns and with spare cells (section Spare cells). The outlines, the block's ports and the shard pin positions are those of the ECO build.
 
 Protocol models
 ---------------
