@@ -66,6 +66,11 @@ foreach port [$block getBTerms] {
         set pin_net [odb::dbNet_create $block $label]
         $port disconnect
         $port connect $pin_net
+        # A net that keeps the port's name after the port has left it reads
+        # as the port in a DEF, so it is renamed.
+        if {[$net getName] eq $name} {
+            $net rename ${label}_source
+        }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $pin_net
         set box [$port getBBox]
