@@ -172,6 +172,11 @@ proc check_clock_gate_enables {scan_enable} {
 }
 
 # PORT BUFFERS
+# Timing repair may take a port's buffer out and hang logic on the port's
+# net, as it did with presetn once it fed synchronizers in two columns. A
+# port whose net reaches any cell other than a buffer or a hold delay cell
+# gets a buffer at its pin, and the buffer and the port's net are then
+# kept from later repair.
 proc buffer_bare_ports {buffer} {
     set block [ord::get_db_block]
     set count 0
@@ -184,21 +189,25 @@ proc buffer_bare_ports {buffer} {
         if {[sta::is_clock_src [sta::find_pin $name]] || $name eq "scan_en"} {
             continue
         }
-        set bare [expr {[llength [$net getITerms]] > 0}]
+        set bare 0
         foreach term [$net getITerms] {
             set master [[$term getInst] getMaster]
-            if {![$master isBlock] && [string match BUF* [$master getName]]} {
-                set bare 0
+            if {![$master isBlock] && ![string match BUF* [$master getName]] \
+                    && ![string match HB* [$master getName]]} {
+                set bare 1
             }
         }
-        if {!$bare} {
-            continue
+        if {$bare} {
+            lassign [$port getFirstPinLocation] found x y
+            insert_buffer -buffer_cell $buffer -net [get_nets -of_objects [get_ports $name]] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name port_buffer -net_name port_net
+            set_dont_touch [get_nets -of_objects [get_ports $name]]
+            foreach term [[$port getNet] getITerms] {
+                set_dont_touch [get_cells [[$term getInst] getName]]
+            }
+            incr count
         }
-        lassign [$port getFirstPinLocation] found x y
-        insert_buffer -buffer_cell $buffer -net [get_nets -of_objects [get_ports $name]] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name port_buffer -net_name port_net
-        incr count
     }
     puts "ports: $count ports buffered at their pins"
 }

@@ -178,6 +178,7 @@ set_opt_config -close_reachable 1
 repair_design_scan_free -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap
 repair_hold 12
+buffer_bare_ports BUFx4_ASAP7_75t_R
 
 global_connect
 detailed_placement
