@@ -132,3 +132,7 @@ release-1.3,udr_shard,signoff (revision B),6.3,0.0,8.9,not run,0,2003.4,12332
 release-1.3,udr_shim,signoff (revision B),6.0,0.0,11.0,not run,0,4800.7,27338
 release-1.3,udr_shard,signoff (revision C),5.1,0.0,9.3,not run,0,2003.4,12332
 release-1.3,udr_shim,signoff (revision C),6.0,0.0,11.0,not run,0,4800.7,27338
+revd-04,udr_shard,grade (flow),6.4,0.0,14.0,not run,not run,2081.2,13186
+revd-04,udr_shim,grade (flow),9.8,0.0,14.2,not run,not run,4758.5,26679
+revd-05,udr_shard,signoff (revision D),5.7,0.0,14.0,not run,0,2081.2,13186
+revd-06,udr_shim,signoff (revision D),5.4,0.0,13.6,not run,0,4755.0,26691

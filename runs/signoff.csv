@@ -156,6 +156,24 @@ udr_shim-900c,setup_slack_ns,0.005993
 udr_shim-900c,synth_cells,18350
 udr_shim-900c,timed_endpoints,33647
 udr_shim-900c,wire_length_um,633731
+udr_shim-900d,bench_ack_rate_pct,100
+udr_shim-900d,bench_send_latency_cycles,9
+udr_shim-900d,bench_send_rate_pct,100
+udr_shim-900d,bench_workload_end_ns,9781.2
+udr_shim-900d,bench_workload_start_ns,885.2
+udr_shim-900d,cell_area_um2,4755
+udr_shim-900d,core_area_um2,168545
+udr_shim-900d,die_area_um2,168545
+udr_shim-900d,excepted_endpoints,677
+udr_shim-900d,exceptions,15
+udr_shim-900d,hold_slack_ns,0.013586
+udr_shim-900d,max_delays_ns,11.111
+udr_shim-900d,period_ns,1.111
+udr_shim-900d,power_mw,210.788
+udr_shim-900d,setup_slack_ns,0.005373
+udr_shim-900d,synth_cells,18473
+udr_shim-900d,timed_endpoints,33775
+udr_shim-900d,wire_length_um,632618
 udr_shim-eco,bench_ack_rate_pct,100
 udr_shim-eco,bench_send_latency_cycles,9
 udr_shim-eco,bench_send_rate_pct,100
