@@ -3,7 +3,7 @@ Kolinsky-UDR reliability shim: integration notes
 
 The NIC carries one ``udr_shim`` per 400G port, two in all, and the two instances share nothing. Each is a hardened block of 918.0 x 183.6 um, fixed at RTL freeze, placed unrotated between the transport engine to the north and the receive pipeline to the south. It contains eight hardened ``udr_shard`` partitions of 98.064 x 155.52 um in one row and the top's own logic in a centre column and a west column. The port behaviour is given in the interface specification, and the floorplan and its derivation in the specification.
 
-The block comes in three builds with the same outline and pins. The frozen build is closed on the stock kit, and the ECO build takes the kit's late library update. The 900 MHz grade is the ECO build closed again with ``clk`` at 1.111 ns. The chip takes every view of one build together and never mixes files of two builds.
+The block comes as revision D, laid out on the kit's late library update and closed with ``clk`` at 1.111 ns (section Revision D). Release 1.3's five builds (the frozen build on the stock kit, the ECO build after the kit update, the 900 MHz grade and revisions B and C) have the same outline and pins and are described below as they were released. The chip takes every view of one build together and never mixes files of two builds.
 
 Pins
 ----
@@ -122,7 +122,7 @@ The hand-off checks each file against its netlists in the netlist simulation. A 
 Hand-off
 --------
 
-``make handoff-frozen`` and ``make handoff-eco`` gather the hand-off of each build in ``build/handoff/frozen`` and ``build/handoff/eco``, ``make handoff-900`` that of the 900 MHz grade (revision A) in ``build/handoff/900``, ``make handoff-revb`` that of revision B in ``build/handoff/revb``, and ``make handoff`` does all four. Nothing of it is committed. The targets build no layout and run no sign-off. A missing source fails them, and so does a layout that differs from the one its sign-off run judged, because the reports would then describe another layout. Setting ``HANDOFF_ALLOW_STALE=1`` ships such a layout and lists every difference at the end of the MANIFEST.
+``make signoff`` gathers revision D's hand-off in ``build/revd/handoff/900``, with the files below. For release 1.3's builds, ``make handoff-frozen`` and ``make handoff-eco`` gather the hand-off of each build in ``build/handoff/frozen`` and ``build/handoff/eco``, ``make handoff-900`` that of the 900 MHz grade (revision A) in ``build/handoff/900``, ``make handoff-revb`` that of revision B in ``build/handoff/revb``, and ``make handoff`` does all four. Nothing of it is committed. The targets build no layout and run no sign-off. A missing source fails them, and so does a layout that differs from the one its sign-off run judged, because the reports would then describe another layout. Setting ``HANDOFF_ALLOW_STALE=1`` ships such a layout and lists every difference at the end of the MANIFEST.
 
 ============================================ ============================================================================
 file                                         content
@@ -219,12 +219,12 @@ Revision D
 
 Revision D is revision C's function with three mends, to the first PSN, to the timestamp at a core reset and to STATUS while the core is in reset (specification and interface specification, section Revision D). Its ID reads 0x5544_5204. At power-up ``rst_n`` and ``presetn`` must be low together for the time that the interface specification gives in section Resets.
 
-Revision D is laid out anew at both levels, by the same stages as the ECO build and the 900 MHz grade, on the updated kit at 1.111 ns and with spare cells. It keeps the ECO build's outline, block ports, shard outline and shard pin positions, so the chip floorplan and the abstract's pins do not change. It is not a metal-only change, so a chip on revision C takes a full new mask set.
+Revision D is laid out anew at both levels, by the same stages as the ECO build and the 900 MHz grade, on the updated kit at 1.111 ns and with spare cells. It keeps the ECO build's outline, block ports, shard outline and shard pin positions, so the chip floorplan and the abstract's pins do not change. It is not a metal-only change, so a chip on revision C takes a full new mask set. Its hand-off lies under ``build/revd/handoff/900``, with the spare lists of its own clusters.
 
 Sign-off status
 ---------------
 
-All five builds passed sign-off at both levels in release-1.3, one uninterrupted ``make signoff`` on a clean checkout of commit b6e4981, whose frozen, ECO, revision A and revision B DEFs equal release-1.2's byte for byte. Flat timing across the hierarchy, with the parasitics read ahead of the constraints as sign-off reads them, is met in the frozen build by 56 ps of setup at SS and 11 ps of hold at FF, in the ECO build by 23 ps and 12 ps, in the 900 MHz grade (revision A) at 1.111 ns by 6 ps and 10 ps, in revision B by 5.8 ps and 11 ps, and in revision C by 5 ps and 11 ps. Release-1.0 read the constraints first and gave 43 ps of setup for the frozen build.
+Revision D passed sign-off at both levels in the working build (runs/revision-d.rst). Flat timing across the hierarchy, with the parasitics read ahead of the constraints as sign-off reads them, is met at 1.111 ns by 5.4 ps of setup at SS and 13.6 ps of hold at FF. All five builds of release 1.3 passed sign-off at both levels in one uninterrupted ``make signoff`` on a clean checkout of commit b6e4981, with the SRAM derated by 10% on its delays alone. Timed on the same layouts with the derived derates, only the frozen build meets its limits (runs/rel13-derates.rst).
 
 These flat timing figures, and every slack of a path that starts or ends at an SRAM, rest on the SRAM's typical-only timing view, so they are estimates.
 
