@@ -128,7 +128,17 @@ Not done: the shard's sign-off figures of revision D were written to
 runs/signoff.csv by its run and then dropped with the run's other output
 when the run was stopped for the top's fix, so only the top's rows are in
 that file; the shard's figures stand in its report and above. The hold report's flat runs passed (hold +40 ps at SS and +14 ps
-at FF in both modes, equal to the top alone), but its count of hold cells,
-revision D's hand-off and its pictures after the hand-off had not finished
-when this record was written, so the hand-off is not checked at this
-commit.
+at FF in both modes, equal to the top alone), but two of revision D's own
+checks failed and stand in signoff/pending:
+
+.. code-block:: text
+
+   hold census: build/signoff/udr_shard-900d/layout/final.v: assign statements are not handled: assign init_done = output_init_done
+   FAIL udr_shim.func.SS: hold at apb_paddr[3] differs by +3.970 ps
+   FAIL udr_shim.func.FF: hold at apb_paddr[3] differs by +3.686 ps
+
+The first comes from the renamed net of revd-05, which the netlist writer
+gives as an ``assign`` to the port. The second is the hand-off's check of
+the plain constraints against the source SDC (limit 1 ps), so the hand-off's
+model and chain checks did not run. Neither was diagnosed further in this
+session.
