@@ -140,6 +140,7 @@ def read_netlist(path):
     body = match.group(3)
     ports = {}
     instances = {}
+    aliases = {}
     connection = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s*)|[^()]*?)\s*\)")
     for statement in re.split(r";", body):
         statement = statement.strip()
@@ -154,7 +155,17 @@ def read_netlist(path):
         if keyword in ("wire", "reg", "supply0", "supply1", "tri"):
             continue
         if keyword == "assign":
-            fail(f"{path}: assign statements are not handled: {statement[:80]}")
+            # A plain net-to-net assign joins two names of one net, such as an
+            # output port and the buffered net that drives it. Any other
+            # expression fails.
+            joined = re.match(r"assign\s+(\\\S+|[\w$\[\]]+)\s*=\s*(\\\S+|[\w$\[\]]+)\s*$", statement)
+            if not joined:
+                fail(f"{path}: unparsed assign: {statement[:80]}")
+            left, right = (unescape(name) for name in joined.groups())
+            if left in aliases:
+                fail(f"{path}: {left} is assigned twice")
+            aliases[left] = right
+            continue
         found = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
         if not found:
             fail(f"{path}: unparsed statement: {statement[:80]}")
@@ -166,6 +177,27 @@ def read_netlist(path):
         if not connections and pins.strip():
             fail(f"{path}: unparsed connections of {name}")
         instances[unescape(name)] = (master, connections)
+
+    # Every name of an assigned net is replaced by the name that drives it,
+    # and an output port on such a net moves to the driving name.
+    def root(net):
+        seen = set()
+        while net in aliases:
+            if net in seen:
+                fail(f"{path}: assign loop through {net}")
+            seen.add(net)
+            net = aliases[net]
+        return net
+
+    for name, (master, connections) in instances.items():
+        for pin, net in connections.items():
+            connections[pin] = root(net)
+    for left in aliases:
+        if ports.get(left) == "output":
+            right = root(left)
+            if right in ports:
+                fail(f"{path}: port {left} is assigned from port {right}")
+            ports[right] = "output"
     return match.group(1), ports, instances
 
 
