@@ -74,7 +74,7 @@ The delay arcs (clock to output) are nominal, so the chip derates them like any 
 * In functional mode the block takes a false path to every ``scan_out`` port. The timing model cannot carry an exception to a port, so its arcs to ``scan_out`` are timed as functional paths, and the chip repeats the false path.
 * The interface paths to the neighbours must fit in the budgets above, with the drivers and loads that the table assumes.
 
-For a flat check the chip reads both netlists, links ``udr_shim``, reads the top's SPEF and each shard's SPEF onto its instance (``read_spef -path``), and applies the block's plain constraints of the mode and corner (``sdc/plain``). The source SDCs of the block take each port budget's reference register from the sign-off command's helper once the tree is built. The plain files have that register's clock arrival of the corner folded into each port delay, with the clock reconvergence credit that the timer gives an output check against it, and contain only SDC commands. Those of ``udr_shim`` are resolved across the hierarchy, as the chip applies them, so the mean arrival includes the shards' registers. They serve flat timing and not the top alone, whose sign-off mean counts only the top's registers. The hand-off times both levels again with the plain files and fails where any slack differs from that of the source SDC by more than 1 ps.
+For a flat check the chip reads both netlists, links ``udr_shim``, reads the top's SPEF and each shard's SPEF onto its instance (``read_spef -path``), and applies the block's plain constraints of the mode and corner (``sdc/plain``). The source SDCs of the block take each port budget's reference register from the sign-off command's helper once the tree is built. The plain files have that register's clock arrival of the corner folded into each port delay and contain only SDC commands. The timer credits an output check with the clock reconvergence pessimism between the launching register and the reference register, and a path from an input port to an output port gets no such credit. Each clock with port budgets therefore has two virtual copies of its waveform in the plain files. ``NAME_ports`` launches the inputs and checks the outputs without the credit, ``NAME_outputs`` checks the outputs with it, and two false paths keep register paths on the second and port-to-port paths on the first. Every exception that names a clock names its copies too. Those of ``udr_shim`` are resolved across the hierarchy, as the chip applies them, so the mean arrival includes the shards' registers. They serve flat timing and not the top alone, whose sign-off mean counts only the top's registers. The hand-off times both levels again with the plain files and fails where any slack differs from that of the source SDC by more than 1 ps.
 
 Supply and IR drop
 ------------------
@@ -224,7 +224,7 @@ Revision D is laid out anew at both levels, by the same stages as the ECO build 
 Sign-off status
 ---------------
 
-Revision D passed sign-off at both levels in the working build (runs/revision-d.rst). Flat timing across the hierarchy, with the parasitics read ahead of the constraints as sign-off reads them, is met at 1.111 ns by 5.4 ps of setup at SS and 13.6 ps of hold at FF. Its hand-off stops at the check of the plain constraints, which move the hold slack at ``apb_paddr[3]`` by 3.97 ps against a limit of 1 ps, so its timing models and chain files are not checked yet. All five builds of release 1.3 passed sign-off at both levels in one uninterrupted ``make signoff`` on a clean checkout of commit b6e4981, with the SRAM derated by 10% on its delays alone. Timed on the same layouts with the derived derates, only the frozen build meets its limits (runs/rel13-derates.rst).
+Revision D passed sign-off at both levels in the working build (runs/revision-d.rst). Flat timing across the hierarchy, with the parasitics read ahead of the constraints as sign-off reads them, is met at 1.111 ns by 5.4 ps of setup at SS and 13.6 ps of hold at FF. Its hand-off passes its own checks: the plain constraints move no slack by more than 0.001 ps, every timing model is at most 3.1 ps optimistic against its block, and both chain files read back by name. All five builds of release 1.3 passed sign-off at both levels in one uninterrupted ``make signoff`` on a clean checkout of commit b6e4981, with the SRAM derated by 10% on its delays alone. Timed on the same layouts with the derived derates, only the frozen build meets its limits (runs/rel13-derates.rst).
 
 These flat timing figures, and every slack of a path that starts or ends at an SRAM, rest on the SRAM's typical-only timing view, so they are estimates.
 

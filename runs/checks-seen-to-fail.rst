@@ -567,3 +567,13 @@ and the hand-off's model and constraint checks) take the SRAM's derates from
 the shard's own constraints through scripts/sram_derate.tcl. On a copy of
 the functional constraints without them it stopped with ``SRAM derates: none
 in constraints/udr_shard.func.sdc`` and exit code 1.
+
+Hold census
+-----------
+
+The census now reads a net-to-net ``assign`` as two names of one net, as
+revision D's shard netlist has for ``init_done``. On a copy of that netlist
+whose assign was given an expression (``assign init_done =
+output_init_done & scan_en;``) it stopped with exit code 1::
+
+   hold census: /tmp/bad_assign.v: unparsed assign: assign init_done = output_init_done & scan_en

@@ -123,6 +123,54 @@ one the shards' as well, so the port budgets move by the difference of the
 two means. The plain files are therefore meant for flat timing, and the
 top's sign-off stays with its own SDC.
 
+Port-to-port paths (revision D)
+-------------------------------
+
+On revision D's working build the check failed at one input of the top,
+in both modes::
+
+    FAIL udr_shim.func.SS: hold at apb_paddr[3] differs by +3.970 ps
+    FAIL udr_shim.func.FF: hold at apb_paddr[3] differs by +3.686 ps
+
+The input's worst hold path runs through the read decode to
+``apb_prdata[26]`` without a register. The timer gives such a path no
+reconvergence credit, since both of its ends are port budgets on the same
+reference register, but the plain output delay of ``apb_prdata[26]`` had
+the credit of its register paths folded in (13.1 ps at SS). The path then
+read 165.7 ps in place of 152.6 ps, and the input's worst path moved to
+``apb_prdata[1]`` at 156.6 ps. In release 1.3's builds the check passed at
+every port. We did not look into which change of revision D made this path
+the input's worst.
+
+resolve_sdc.tcl now gives each clock with port budgets two virtual copies
+of its waveform and uncertainty. ``NAME_ports`` launches every input and
+checks every output without the credit, ``NAME_outputs`` checks every output
+with it, and two false paths (from the real clocks to the ``_ports`` copies,
+and from the ``_ports`` copies to the ``_outputs`` copies) keep each kind of
+path on its own check. Every exception that names a clock names its copies
+as well. A port delay without a reference pin now stops the script, since
+it would stay on the real clock. With ``make handoff-900`` in revision D's
+build folder (working build, commit a4ba08a):
+
+=====================  ======  ==================
+level, mode, corner    points  largest difference
+                               (ps)
+=====================  ======  ==================
+udr_shard func SS      988     0.001
+udr_shard func FF      972     0.001
+udr_shard shift SS     966     0.001
+udr_shard shift FF     972     0.001
+udr_shim func SS       1,449   0.001
+udr_shim func FF       1,457   0.000
+udr_shim shift SS      1,449   0.001
+udr_shim shift FF      1,459   0.000
+=====================  ======  ==================
+
+``apb_paddr[3]`` now reads 152.581 ps of hold with the plain file and
+152.580 ps with the source SDC. The hand-off then ran its model check
+(every model at most 3.1 ps optimistic, limit 5 ps) and both chain checks,
+and assembled 176 files.
+
 Not checked
 -----------
 

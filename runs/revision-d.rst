@@ -129,7 +129,7 @@ runs/signoff.csv by its run and then dropped with the run's other output
 when the run was stopped for the top's fix, so only the top's rows are in
 that file; the shard's figures stand in its report and above. The hold report's flat runs passed (hold +40 ps at SS and +14 ps
 at FF in both modes, equal to the top alone), but two of revision D's own
-checks failed and stand in signoff/pending:
+checks failed at first:
 
 .. code-block:: text
 
@@ -137,8 +137,16 @@ checks failed and stand in signoff/pending:
    FAIL udr_shim.func.SS: hold at apb_paddr[3] differs by +3.970 ps
    FAIL udr_shim.func.FF: hold at apb_paddr[3] differs by +3.686 ps
 
-The first comes from the renamed net of revd-05, which the netlist writer
-gives as an ``assign`` to the port. The second is the hand-off's check of
-the plain constraints against the source SDC (limit 1 ps), so the hand-off's
-model and chain checks did not run. Neither was diagnosed further in this
-session.
+The first came from the renamed net of revd-05, which the netlist writer
+gives as an ``assign`` to the port. The census now reads a net-to-net
+assign as two names of one net (runs/checks-seen-to-fail.rst, section Hold
+census) and counts 1,240 hold cells of 13,186 in the shard (3.7% of its
+cell area) and 1,413 of 26,691 at the top (2.0%). The second was the plain
+constraints' reconvergence credit on a path from ``apb_paddr[3]`` to
+``apb_prdata[26]`` without a register, which the source SDC does not give
+(runs/handoff-sdc.rst, section Port-to-port paths). With virtual copies of
+each clock in the plain files, ``make handoff-900`` in revision D's build
+folder passed on commit a4ba08a: the plain constraints within 0.001 ps of
+the source SDC, every model at most 3.1 ps optimistic against its block
+(limit 5 ps), and both chain files read back by name (33 chains and 29,721
+flops at the top).
