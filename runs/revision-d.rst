@@ -150,3 +150,19 @@ folder passed on commit a4ba08a: the plain constraints within 0.001 ps of
 the source SDC, every model at most 3.1 ps optimistic against its block
 (limit 5 ps), and both chain files read back by name (33 chains and 29,721
 flops at the top).
+
+Coverage exclusion
+------------------
+
+The top's configurations excluded udr_apb's ``default: begin`` from
+coverage, which also named the read decode's default item. Sign-off's help
+says that an exclusion's text is part of the line in coverage's
+uncovered.txt, whose line for the write case's item is the file and line,
+the module, ``case`` and the source text. Three texts taken from that line
+were run with ``signoff run signoff/udr_shim_900d.toml --only coverage`` on
+a copy of the configuration (sign-off 1.6d): ``udr_apb.sv:159``, the kind
+and source text (``case``, a tab and ``default: begin``), and the whole
+line. Each failed with ``this exclusion matches 0 points``, so the command
+matches the source text alone and cannot name one of two items of equal
+text. The exclusion is removed instead, and coverage passes with the write
+case's item counted as uncovered (1 of 463 points at the top of revision D).
