@@ -136,3 +136,5 @@ revd-04,udr_shard,grade (flow),6.4,0.0,14.0,not run,not run,2081.2,13186
 revd-04,udr_shim,grade (flow),9.8,0.0,14.2,not run,not run,4758.5,26679
 revd-05,udr_shard,signoff (revision D),5.7,0.0,14.0,not run,0,2081.2,13186
 revd-06,udr_shim,signoff (revision D),5.4,0.0,13.6,not run,0,4755.0,26691
+revd-07,udr_shard,signoff (revision D; clean checkout),5.7,0.0,14.0,not run,0,2081.2,13186
+revd-07,udr_shim,signoff (revision D; clean checkout),5.4,0.0,13.6,not run,0,4755.0,26691

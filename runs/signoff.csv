@@ -67,6 +67,23 @@ udr_shard-900c,setup_slack_ns,0.005089
 udr_shard-900c,synth_cells,10201
 udr_shard-900c,timed_endpoints,12686
 udr_shard-900c,wire_length_um,148469
+udr_shard-900d,bench_ack_rate_pct,100
+udr_shard-900d,bench_send_latency_cycles,9
+udr_shard-900d,bench_send_rate_pct,100
+udr_shard-900d,bench_workload_end_ns,9781.2
+udr_shard-900d,bench_workload_start_ns,885.2
+udr_shard-900d,cell_area_um2,2081.16
+udr_shard-900d,core_area_um2,15250.9
+udr_shard-900d,die_area_um2,15250.9
+udr_shard-900d,excepted_endpoints,0
+udr_shard-900d,exceptions,2
+udr_shard-900d,hold_slack_ns,0.014035
+udr_shard-900d,period_ns,1.111
+udr_shard-900d,power_mw,25.3592
+udr_shard-900d,setup_slack_ns,0.005746
+udr_shard-900d,synth_cells,10044
+udr_shard-900d,timed_endpoints,12768
+udr_shard-900d,wire_length_um,151414
 udr_shard-eco,bench_ack_rate_pct,100
 udr_shard-eco,bench_send_latency_cycles,9
 udr_shard-eco,bench_send_rate_pct,100
