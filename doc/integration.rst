@@ -224,7 +224,7 @@ Revision D is laid out anew at both levels, by the same stages as the ECO build 
 Sign-off status
 ---------------
 
-Revision D passed sign-off at both levels in the working build (runs/revision-d.rst). Flat timing across the hierarchy, with the parasitics read ahead of the constraints as sign-off reads them, is met at 1.111 ns by 5.4 ps of setup at SS and 13.6 ps of hold at FF. Its hand-off passes its own checks: the plain constraints move no slack by more than 0.001 ps, every timing model is at most 3.1 ps optimistic against its block, and both chain files read back by name. All five builds of release 1.3 passed sign-off at both levels in one uninterrupted ``make signoff`` on a clean checkout of commit b6e4981, with the SRAM derated by 10% on its delays alone. Timed on the same layouts with the derived derates, only the frozen build meets its limits (runs/rel13-derates.rst).
+Revision D passed sign-off at both levels in one ``make signoff`` on a clean checkout (run revd-07, runs/revision-d.rst). Flat timing across the hierarchy, with the parasitics read ahead of the constraints as sign-off reads them, is met at 1.111 ns by 5.4 ps of setup at SS and 13.6 ps of hold at FF. Its hand-off passes its own checks: the plain constraints move no slack by more than 0.001 ps, every timing model is at most 3.1 ps optimistic against its block, and both chain files read back by name. All five builds of release 1.3 passed sign-off at both levels in one uninterrupted ``make signoff`` on a clean checkout of commit b6e4981, with the SRAM derated by 10% on its delays alone. Timed on the same layouts with the derived derates, only the frozen build meets its limits (runs/rel13-derates.rst).
 
 These flat timing figures, and every slack of a path that starts or ends at an SRAM, rest on the SRAM's typical-only timing view, so they are estimates.
 

@@ -5,8 +5,9 @@ Working build, commits 287f254 (patch) to 0d483d7 (top port buffer), run
 2026-12-26 with ``THREADS=4``: ``make revd-build``, then ``make signoff
 THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record``, which signed off the
 shard on commit 6116c6a; after the top's fix, the top's sign-off with
-``--record`` and ``make checks-revd`` on commit 0d483d7. No run on a clean
-checkout was made for this record.
+``--record`` and ``make checks-revd`` on commit 0d483d7. Run revd-07 then
+repeated the whole of ``make signoff`` on a clean checkout (section Clean
+checkout).
 
 The change
 ----------
@@ -44,6 +45,8 @@ revd-04    synchronizer found through buffers at the chain     sign-off of the s
 revd-05    buffered output's old net renamed                   shard SIGNOFF PASS; top failed electrical on
                                                                ``presetn``
 revd-06    top ports buffered after the tree's repairs          top SIGNOFF PASS (below)
+revd-07    ``make signoff`` on a clean checkout                 SIGNOFF PASS at both levels, every own check
+                                                               passed; DEFs equal to revd-05 and revd-06's
 =========  =================================================  ===============================================
 
 In revd-03 sign-off's crossing check (run alone on the top) failed:
@@ -124,10 +127,9 @@ the mutant proofs on revision D's copy (12 of 12). Sign-off's mutation
 check leaves the same three control survivors as the released RTL (97 and
 106 in the shard, 90 at the top).
 
-Not done: the shard's sign-off figures of revision D were written to
-runs/signoff.csv by its run and then dropped with the run's other output
-when the run was stopped for the top's fix, so only the top's rows are in
-that file; the shard's figures stand in its report and above. The hold report's flat runs passed (hold +40 ps at SS and +14 ps
+The shard's sign-off figures of this run were written to runs/signoff.csv
+and then dropped with the run's other output when the run was stopped for
+the top's fix. Run revd-07 wrote them again. The hold report's flat runs passed (hold +40 ps at SS and +14 ps
 at FF in both modes, equal to the top alone), but two of revision D's own
 checks failed at first:
 
@@ -166,3 +168,35 @@ line. Each failed with ``this exclusion matches 0 points``, so the command
 matches the source text alone and cannot name one of two items of equal
 text. The exclusion is removed instead, and coverage passes with the write
 case's item counted as uncovered (1 of 463 points at the top of revision D).
+
+Clean checkout (revd-07)
+------------------------
+
+A clean clone of commit 977cd05 in its own folder, with build/ linked to an
+empty folder, ran ``make signoff THREADS=4 SIGNOFF_JOBS=8
+SIGNOFF_RECORD=--record`` on 2026-12-26. While the layout was being built,
+the clone was fast-forwarded to a4ba08a, which changes only the hold census
+and the plain constraints' writer, and neither had run yet. The run took
+99 minutes: 20 for the layout of both levels through the kit update's ECO
+and the grade, 15.5 for the shard's sign-off, 44 for the top's and 19 for
+revision D's own checks. Nothing failed:
+
+.. code-block:: text
+
+   SIGNOFF PASS udr_shard-900d: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS udr_shim-900d: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS  flat setup slack, func SS: 0.005 ns (top alone 0.005 ns)
+   PASS  flat hold slack, func FF: 0.014 ns (top alone 0.014 ns)
+   PASS  shard pins as frozen: 297 pins, 0 changed
+   MUTANT PROOFS PASS: 12 of 12 tasks as expected
+   PASS sdc within 1.0 ps
+   PASS model within 5.0 ps
+   udr_shim: SCAN SHIFT PASS: 33 chains, 29721 flops read by name
+
+Both final DEFs are byte for byte those of revd-05 and revd-06, and the
+GDS files differ only inside their library and structure date records, and the layout picture is
+the committed one. The sign-off figures equal those above: setup +5.7 and
++5.4 ps, hold +14.0 and +13.6 ps, 25.4 and 210.8 mW, with the same three
+control survivors (97 and 106 in the shard, 90 at the top). The hold census
+counts 1,240 hold cells in the shard and 1,413 at the top. The command's
+figures of both levels are in runs/signoff.csv.
