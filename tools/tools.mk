@@ -71,3 +71,15 @@ define run_sim_vcd
 $(SIM) sim $(RTL_FILES) $(BENCH_FILES) --top $(2) $(3) --seed 1 --threads 1 \
     -vcd $(4) >$(1)/sim.log 2>&1 || { tail -20 $(1)/sim.log; exit 1; }
 endef
+
+# LONG RUNS
+# A testbench run too long for sign-off's bench is built in the simulator's
+# compiled two-state mode and run once. The log's last line is the verdict.
+# $(call run_bench_long,OUTDIR,TOP,FILES,PLUSARGS)
+define run_bench_long
+rm -rf $(1)
+mkdir -p $(1)
+$(SIM) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+    --top-module $(2) --Mdir $(1)/obj -o bench $(3) >$(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+$(1)/obj/bench +verilator+seed+1 $(4) >$(1)/run.log 2>&1 || true
+endef
