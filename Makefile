@@ -76,12 +76,16 @@ include tools/tools.mk
 -include eco/revision_c.mk
 -include flow/revc.mk
 -include scripts/spares.mk
-# Revision D's patched copy is made here, before its sub-build starts, and
-# the sub-build only reads it.
+# The patched copies of revisions D and E are made here, before a sub-build
+# starts, and the sub-builds only read them.
 ifndef REVD_SUBBUILD
+ifndef REVE_SUBBUILD
 -include eco/revision_d.mk
+-include eco/revision_e.mk
+endif
 endif
 -include flow/revd.mk
+-include flow/reve.mk
 
 SHARD_PLACED_DEF ?= $(BUILD)/udr_shard/place/udr_shard.def
 SHARD_PLACED_NETLIST ?= $(BUILD)/udr_shard/place/udr_shard.v
@@ -150,8 +154,8 @@ signoff-early: $(SHARD_PLACED_DEF) $(TOP_NETLIST)
 	$(SIGNOFF_RUN) $(TOP_CONFIG) --early $(TOP_NETLIST) -D shard_views=$(SHARD_VIEWS) --out $(BUILD)/signoff-early/udr_shim
 
 # The released RTL keeps its checks against the locked testbench. The flow,
-# the placed shard's equivalence and early sign-off run on revision D, in its
-# own build folder. Revision D's configurations extract with the updated
+# the placed shard's equivalence and early sign-off run on revision E, in its
+# own build folder. Revision E's configurations extract with the updated
 # kit's rules, which early sign-off looks for, so the kit update is made
 # before it.
 ci:
@@ -159,15 +163,15 @@ ci:
 	for config in signoff/*.toml; do signoff validate $$config; done
 	$(SIGNOFF_RUN) signoff/udr_shard.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/udr_shard
 	$(SIGNOFF_RUN) signoff/udr_shim.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/udr_shim
-	$(MAKE) revd-src
-	$(SIGNOFF_RUN) signoff/udr_shim_900d.toml --only lock,design,bench --out $(BUILD)/signoff-ci/udr_shim-900d
-	$(SIGNOFF_RUN) signoff/udr_shard_900d.toml --only lock,design --out $(BUILD)/signoff-ci/udr_shard-900d
-	$(MAKE) -j 2 --output-sync=target mutant-proofs mutant-proofs-revd
-	$(MAKE) $(REVD_FLAGS) place-shard
-	$(MAKE) $(REVD_FLAGS) equiv-shard
-	$(MAKE) $(REVD_FLAGS) synth-top views-shard kit-update
-	$(MAKE) $(REVD_FLAGS) signoff-early
-	python3 scripts/check_floorplan.py --level shard --lef-dir $(KIT_LEF_DIR) $(REVD_BUILD)/udr_shard/place/udr_shard.def
+	$(MAKE) reve-src
+	$(SIGNOFF_RUN) signoff/udr_shim_900e.toml --only lock,design,bench --out $(BUILD)/signoff-ci/udr_shim-900e
+	$(SIGNOFF_RUN) signoff/udr_shard_900e.toml --only lock,design --out $(BUILD)/signoff-ci/udr_shard-900e
+	$(MAKE) -j 2 --output-sync=target mutant-proofs mutant-proofs-reve
+	$(MAKE) $(REVE_FLAGS) place-shard
+	$(MAKE) $(REVE_FLAGS) equiv-shard
+	$(MAKE) $(REVE_FLAGS) synth-top views-shard kit-update
+	$(MAKE) $(REVE_FLAGS) signoff-early
+	python3 scripts/check_floorplan.py --level shard --lef-dir $(KIT_LEF_DIR) $(REVE_BUILD)/udr_shard/place/udr_shard.def
 
 # Every level is built to GDS first. Then each sign-off run and each group of
 # the project's own checks (targets, which include flat timing, and the
@@ -233,7 +237,7 @@ test $$free_kb -ge $$(( $(SIGNOFF_DISK_GB) * 1048576 )) || { \
 $(if $(DISK_SAMPLES),scripts/disk_sample.sh $(BUILD) $(DISK_SAMPLES) $(DISK_SAMPLE_SECONDS) $$PPID >/dev/null 2>&1 &)
 endef
 
-# signoff builds revision D in its own build folder, signs off both of its
+# signoff builds revision E in its own build folder, signs off both of its
 # levels and runs its own checks. signoff-frozen stops at the stock-kit build
 # of the released RTL. signoff-rel13 builds the five builds of release 1.3:
 # the frozen build, the kit-update ECO on its final databases, the 900 MHz
@@ -242,8 +246,8 @@ endef
 # sign-off and the hand-off of all five.
 signoff:
 	$(disk_check)
-	$(MAKE) revd-build
-	$(call run_steps,$(REVD_SIGNOFF_STEPS) $(REVD_CHECK_STEPS))
+	$(MAKE) reve-build
+	$(call run_steps,$(REVE_SIGNOFF_STEPS) $(REVE_CHECK_STEPS))
 
 signoff-frozen:
 	$(MAKE) gds-shard gds-top equiv-shard xcheck banned-cells scan-shift

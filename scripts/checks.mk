@@ -104,6 +104,8 @@ mutant-proofs-revc: PROOF_SOURCE := $(BUILD)/revc/src
 mutant-proofs-revc: PROOF_FOLDER := $(MUTANT_PROOFS)-revc
 mutant-proofs-revd: PROOF_SOURCE := $(BUILD)/revd/src
 mutant-proofs-revd: PROOF_FOLDER := $(MUTANT_PROOFS)-revd
+mutant-proofs-reve: PROOF_SOURCE := $(BUILD)/reve/src
+mutant-proofs-reve: PROOF_FOLDER := $(MUTANT_PROOFS)-reve
 
 # $(call replace_once,FILE,TEXT,SED EXPRESSION)
 define replace_once
@@ -113,15 +115,16 @@ sed -i "$(3)" $(1); \
 ! grep -q -w -F -e '$(2)' $(1) || { printf 'FAIL  %s: "%s" left after the edit\n' $(1) '$(2)'; exit 1; }
 endef
 
-.PHONY: mutant-proofs mutant-proofs-revb mutant-proofs-revc mutant-proofs-revd
+.PHONY: mutant-proofs mutant-proofs-revb mutant-proofs-revc mutant-proofs-revd mutant-proofs-reve
 
 # The patched copies come from their own rules, and a copy that can't be
 # made fails its proofs.
 mutant-proofs-revb: revb-src
 mutant-proofs-revc: revc-src
 mutant-proofs-revd: revd-src
+mutant-proofs-reve: reve-src
 
-mutant-proofs mutant-proofs-revb mutant-proofs-revc mutant-proofs-revd:
+mutant-proofs mutant-proofs-revb mutant-proofs-revc mutant-proofs-revd mutant-proofs-reve:
 	rm -rf $(PROOF_FOLDER)
 	mkdir -p $(PROOF_FOLDER)
 	cp -r $(PROOF_SOURCE)/rtl $(PROOF_FOLDER)/rtl
