@@ -1,52 +1,58 @@
 diff --git a/rtl/udr_pkg.sv b/rtl/udr_pkg.sv
-index ef69623..bf4d163 100644
+index ef69623..d42d15f 100644
 --- a/rtl/udr_pkg.sv
 +++ b/rtl/udr_pkg.sv
-@@ -78,7 +78,10 @@ package udr_pkg;
+@@ -78,7 +78,7 @@ package udr_pkg;
    localparam logic [5:0]  DEFAULT_AGE_LIMIT      = 6'd16;
    localparam logic [15:0] DEFAULT_SWEEP_INTERVAL = 16'd64;
    localparam logic [3:0]  DEFAULT_RETRY_LIMIT    = 4'd7;
 -  localparam logic [31:0] ID_VALUE               = 32'h5544_5204;
 +  localparam logic [31:0] ID_VALUE               = 32'h5544_5205;
-+
-+  // A register that holds this pattern has kept its value since power-up.
-+  localparam logic [15:0] SEQUENCE_MARK          = 16'hA53C;
  
    // HASH
    function automatic logic [SET_WIDTH-1:0] udr_hash_set(input logic [KEY_WIDTH-1:0] key);
 diff --git a/rtl/udr_shard_update.sv b/rtl/udr_shard_update.sv
-index 28d2fe3..c620734 100644
+index 28d2fe3..aece8fe 100644
 --- a/rtl/udr_shard_update.sv
 +++ b/rtl/udr_shard_update.sv
-@@ -48,7 +48,8 @@ module udr_shard_update
+@@ -48,7 +48,10 @@ module udr_shard_update
    logic                       send_insert;
    logic                       ack_apply;
    logic [PSN_WIDTH-1:0]       first_psn;
 -  logic [PSN_WIDTH-1:0]       insert_count;       // insertions since reset
 +  logic [PSN_WIDTH-1:0]       insert_count;       // insertions since power-up
-+  logic [15:0]                insert_mark;        // SEQUENCE_MARK once the count is set
++  logic [PSN_WIDTH-1:0]       insert_check;       // complement of insert_count once it is set
++  logic [PSN_WIDTH-1:0]       insert_next;
++  logic                       insert_kept;
    logic [PSN_WIDTH-1:0]       next_plus;
    logic [AGE_WIDTH-1:0]       age_now;
    logic [5:0]                 ones;
-@@ -185,12 +186,17 @@ module udr_shard_update
+@@ -185,12 +188,24 @@ module udr_shard_update
    // INSERTION COUNT
    // A first PSN is {now, 12'h000} + insert_count, so it advances by one at
    // each insertion and by 4096 at each tick. The compare stage adds the high
 -  // half to now.
-+  // half to now. No reset clears the count, and only the first reset after
-+  // power-up, which finds the mark unset, sets it to 0. In four-state
-+  // simulation an unknown mark takes that branch too.
++  // half to now. No reset clears the count. A check copy follows it as its
++  // complement, and only a reset that finds the two apart, as after power-up,
++  // sets the count to 0. In four-state simulation an unknown copy takes that
++  // branch too.
++  assign insert_next = insert_count + 1'b1;
++  assign insert_kept = (insert_check == ~insert_count);
++
    always_ff @(posedge clk) begin
 -    if (!reset_n) begin
-+    if (reset_n || insert_mark == SEQUENCE_MARK) begin
++    if (reset_n || insert_kept) begin
 +      if (send_insert) begin
-+        insert_count <= insert_count + 1'b1;
++        insert_count <= insert_next;
++        if (insert_kept) begin
++          insert_check <= ~insert_next;
++        end
 +      end
 +    end else begin
        insert_count <= '0;
 -    end else if (send_insert) begin
 -      insert_count <= insert_count + 1'b1;
-+      insert_mark <= SEQUENCE_MARK;
++      insert_check <= '1;
      end
    end
  
@@ -94,7 +100,7 @@ index fb93fcc..0756b64 100644
      .swp_in_set            (swp_in_set),
      .cfg_now               (cfg_now),
 diff --git a/rtl/udr_sweeper.sv b/rtl/udr_sweeper.sv
-index 0ab21dc..575516a 100644
+index 0ab21dc..78fc00d 100644
 --- a/rtl/udr_sweeper.sv
 +++ b/rtl/udr_sweeper.sv
 @@ -4,7 +4,6 @@ module udr_sweeper
@@ -116,7 +122,7 @@ index 0ab21dc..575516a 100644
    // shard inputs
    output logic                       swp_in_valid,
    output logic [SET_WIDTH-1:0]       swp_in_set,
-@@ -63,12 +58,7 @@ module udr_sweeper
+@@ -63,12 +58,9 @@ module udr_sweeper
    logic [SET_WIDTH-1:0]  sweep_pointer;
    logic                  sweep_due;
    logic                  time_hold;
@@ -126,11 +132,13 @@ index 0ab21dc..575516a 100644
 -  logic                  new_life;
 -  logic [PSN_WIDTH-1:0]  new_lives;       // SENT_NEW results since the last step
 -  logic [TIME_WIDTH-1:0] step_ticks;
-+  logic [15:0]           time_mark;       // SEQUENCE_MARK once the timestamp is set
++  logic [TIME_WIDTH-1:0] time_check;      // complement of cfg_now once it is set
++  logic [TIME_WIDTH-1:0] time_next;
++  logic                  time_kept;
  
    // CLAMPS
    // Two register stages, as the settings change only by a crossing transfer.
-@@ -143,38 +133,19 @@ module udr_sweeper
+@@ -143,38 +135,25 @@ module udr_sweeper
      end
    end
  
@@ -160,14 +168,20 @@ index 0ab21dc..575516a 100644
 -  // A core reset alone steps the timestamp once, past every first PSN that
 -  // the shards gave out before it. Only both resets together return it to 0.
 +  // No reset clears the timestamp, so that first PSNs resume after any reset
-+  // where they stopped. Only the first reset after power-up, which finds the
-+  // mark unset, sets it to 0. In four-state simulation an unknown mark takes
-+  // that branch too.
++  // where they stopped. A check copy follows it as its complement, and only a
++  // reset that finds the two apart, as after power-up, sets it to 0. In
++  // four-state simulation an unknown copy takes that branch too.
++  assign time_next = cfg_now + 1'b1;
++  assign time_kept = (time_check == ~cfg_now);
++
    always_ff @(posedge clk) begin
 -    if (time_clear) begin
-+    if (reset_n || time_mark == SEQUENCE_MARK) begin
++    if (reset_n || time_kept) begin
 +      if (reset_n && !time_hold && tick_elapsed) begin
-+        cfg_now <= cfg_now + 1'b1;
++        cfg_now <= time_next;
++        if (time_kept) begin
++          time_check <= ~time_next;
++        end
 +      end
 +    end else begin
        cfg_now <= '0;
@@ -175,7 +189,7 @@ index 0ab21dc..575516a 100644
 -      cfg_now <= cfg_now + step_ticks;
 -    end else if (reset_n && !time_hold && tick_elapsed) begin
 -      cfg_now <= cfg_now + 1'b1;
-+      time_mark <= SEQUENCE_MARK;
++      time_check <= '1;
      end
    end
  
