@@ -326,7 +326,7 @@ index c880d0b..3883a88 100644
  
      // ACKNOWLEDGMENT
 diff --git a/tb/udr_tb.sv b/tb/udr_tb.sv
-index 216d814..e98928b 100644
+index 216d814..3ec8c93 100644
 --- a/tb/udr_tb.sv
 +++ b/tb/udr_tb.sv
 @@ -9,7 +9,6 @@ module udr_tb;
@@ -452,7 +452,7 @@ index 216d814..e98928b 100644
  
      // a tick, seen by probes on other shards
      probe_now(now, from_edge, to_edge, shard);
-@@ -2998,58 +3004,229 @@ module udr_tb;
+@@ -2998,58 +3004,235 @@ module udr_tb;
      if (edge_count + 8 >= tick_from + RESET_TICK - 2)
        fail("the core reset comes too late after the tick");
  
@@ -563,10 +563,12 @@ index 216d814..e98928b 100644
 +
 +  // FIRST PSN AFTER 2^24 NEW LIVES
 +  // Not a run of the sign-off bench, as it takes about 17 million cycles. At TICK 65,535 the
-+  // block returns 16,777,256 SENT_NEW results: 16,760,031 on the shards other than one, then 16,884
-+  // on that shard and key K, then 340 more on the others. Every new key is acknowledged as its
++  // block returns 16,777,256 SENT_NEW results: 16,760,031 on six of the shards other than one, then
++  // 16,884 on that shard and key K, then 340 more on the six. Every new key is acknowledged as its
 +  // result arrives, so that it goes idle. After a core reset the shard gets 500 new keys, and K
-+  // comes again once the timestamp has moved on by the high half of K's count.
++  // comes again once the timestamp has moved on by the high half of K's count. The timestamp is
++  // read from new keys of the eighth shard, which has no insertion before the reset, so that its
++  // first PSNs show the timestamp itself whatever its count does at the reset.
 +  localparam longint LIVES_OTHERS = 16760031;
 +  localparam int LIVES_SHARD = 16884;
 +  localparam int LIVES_AFTER = 340;
@@ -586,12 +588,15 @@ index 216d814..e98928b 100644
 +    wait_edges(LIVES_TICK + 1000);
 +  endtask
 +
++  int probe_shard;
++
 +  function automatic bit [23:0] life_key(int shard, bit others, bit [23:0] in_flight[$] = {});
 +    bit [23:0] key;
 +    bit again;
 +    do begin
 +      key = 24'($urandom);
-+      again = (shard_of(key) == shard) == others || model.find_way(key) >= 0;
++      again = (shard_of(key) == shard) == others || model.find_way(key) >= 0 ||
++              (others && shard_of(key) == probe_shard);
 +      foreach (in_flight[i])
 +        again |= in_flight[i] == key;
 +    end while (again);
@@ -635,17 +640,17 @@ index 216d814..e98928b 100644
 +    wait_quiet();
 +  endtask
 +
-+  // The timestamp, from the first psn of a new key on another shard. Every set is full of idle
-+  // entries by now, so the key takes the place of one.
-+  task automatic life_probe(int shard, output bit [11:0] now);
++  // The timestamp, from the first psn of a new key on the probe shard, whose count stays far
++  // below 4,096.
++  task automatic life_probe(output bit [11:0] now);
 +    bit [23:0] key;
 +    bit [23:0] psn;
 +    bit [1:0] status;
 +    pass_age_change();
-+    key = life_key(shard, 1);
++    key = life_key(probe_shard, 0);
 +    send_one(key, status, psn, SENT_NEW);
 +    push_ack(key, psn + 1, 0);
-+    now = model.timestamp_of(shard_of(key), psn);
++    now = psn[23:12];
 +  endtask
 +
 +  task automatic test_first_psn_lives();
@@ -665,6 +670,7 @@ index 216d814..e98928b 100644
 +    apb_write(ADDR_TICK, LIVES_TICK);
 +    wait_ns(400);
 +    shard = $urandom_range(SHARDS - 1);
++    probe_shard = (shard + 1) % SHARDS;
 +
 +    // K's first life
 +    send_lives(shard, 1, LIVES_OTHERS);
@@ -688,7 +694,7 @@ index 216d814..e98928b 100644
 +    target = model.timestamp_of(shard, first_psn) + count[23:12];
 +    probes = 0;
 +    do begin
-+      life_probe(shard, now);
++      life_probe(now);
 +      probes++;
 +      if (now != target)
 +        wait_edges(4000);
@@ -709,7 +715,7 @@ index 216d814..e98928b 100644
    endtask
  
    // STATUS DURING A CORE RESET
-@@ -3162,6 +3339,8 @@ module udr_tb;
+@@ -3162,6 +3345,8 @@ module udr_tb;
        "random": test_random();
        "first_psn_stall": test_first_psn_stall();
        "first_psn_reset": test_first_psn_reset();
