@@ -65,12 +65,16 @@ design_files = $(shell python3 -c 'import json, sys; design = json.load(open(sys
 REVE_BENCH_FILES = $(call design_files,designs/udr_shim_900e.json)
 LIVES_PLUSARGS := +test=first_psn_lives +period_ns=1.111
 
+# The simulator prints its own summary after the bench's last line, so the
+# verdict is the last line that is one; a log without one gives none.
+bench_verdict = grep -E '^BENCH (PASS|FAIL)$$' $(1) | tail -1
+
 .PHONY: bench-lives bench-lives-bad
 
 bench-lives: $(REVE_APPLIED)
 	$(call run_bench_long,$(REVE_LIVES)/reve,udr_tb,$(REVE_BENCH_FILES),$(LIVES_PLUSARGS))
 	grep -E '^(key|ERROR)' $(REVE_LIVES)/reve/run.log | head -6
-	tail -1 $(REVE_LIVES)/reve/run.log | grep -qx 'BENCH PASS' || { tail -5 $(REVE_LIVES)/reve/run.log; exit 1; }
+	test "$$($(call bench_verdict,$(REVE_LIVES)/reve/run.log))" = 'BENCH PASS' || { tail -8 $(REVE_LIVES)/reve/run.log; exit 1; }
 
 bench-lives-bad: $(REVE_APPLIED) $(REVD_APPLIED)
 	rm -rf $(REVE_LIVES)/src
@@ -78,5 +82,5 @@ bench-lives-bad: $(REVE_APPLIED) $(REVD_APPLIED)
 	cp -r $(REVD_SRC)/rtl $(REVE_SRC)/tb $(REVE_LIVES)/src/
 	$(call run_bench_long,$(REVE_LIVES)/revd,udr_tb,$(subst $(REVE_SRC)/,$(REVE_LIVES)/src/,$(REVE_BENCH_FILES)),$(LIVES_PLUSARGS))
 	grep -E '^(key|ERROR)' $(REVE_LIVES)/revd/run.log | head -6
-	tail -1 $(REVE_LIVES)/revd/run.log | grep -qx 'BENCH FAIL'
+	test "$$($(call bench_verdict,$(REVE_LIVES)/revd/run.log))" = 'BENCH FAIL'
 	grep -q 'got first psn .* again' $(REVE_LIVES)/revd/run.log
