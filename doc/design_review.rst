@@ -163,7 +163,7 @@ Found by the protocol models
      - A first PSN of ``{now, 12'h000}`` repeats for two lives of one key that start within one tick. The peer takes the new life's first packet for a duplicate, acknowledges it, and the shim retires it undelivered.
      - high
      - The shard's insertion count is added to the timestamp in the first PSN (specification, section Send).
-     - the protocol models (messages_reuse), window and order (first PSNs checked against the count), and in revision D first_psn_stall and first_psn_reset
+     - the protocol models (messages_reuse), window and order (first PSNs checked against the count), in revision D first_psn_stall and first_psn_reset, and in revision E first_psn_both and first_psn_lives
    * - 2
      - After a give-up or an eviction with packets still in the network, an old copy of the earlier life's first packet can restart the peer, and its acknowledgment retires a packet of the new life.
      - medium

@@ -3,7 +3,7 @@ Kolinsky-UDR reliability shim: integration notes
 
 The NIC carries one ``udr_shim`` per 400G port, two in all, and the two instances share nothing. Each is a hardened block of 918.0 x 183.6 um, fixed at RTL freeze, placed unrotated between the transport engine to the north and the receive pipeline to the south. It contains eight hardened ``udr_shard`` partitions of 98.064 x 155.52 um in one row and the top's own logic in a centre column and a west column. The port behaviour is given in the interface specification, and the floorplan and its derivation in the specification.
 
-The block comes as revision D, laid out on the kit's late library update and closed with ``clk`` at 1.111 ns (section Revision D). Release 1.3's five builds (the frozen build on the stock kit, the ECO build after the kit update, the 900 MHz grade and revisions B and C) have the same outline and pins and are described below as they were released. The chip takes every view of one build together and never mixes files of two builds.
+The block comes as revision E, laid out on the kit's late library update and closed with ``clk`` at 1.111 ns (section Revision E). Revision D, the build before it, and release 1.3's five builds (the frozen build on the stock kit, the ECO build after the kit update, the 900 MHz grade and revisions B and C) have the same outline and pins and are described below as they were built. The chip takes every view of one build together and never mixes files of two builds.
 
 Pins
 ----
@@ -36,7 +36,7 @@ input          requirement
 scan shift     both clocks at 100 MHz with ``scan_en`` high
 ============== ============================================================================
 
-Both clocks must run while either reset is asserted. Each reset enters a two-flop synchronizer of its own domain (``presetn`` a second one on ``clk``, which only clears the timestamp), and the ready outputs fall from flops, so no port carries a path from a reset port. Either reset may come alone, and ``rst_n`` and ``presetn`` may come from different reset controllers. The only sequencing between them is the overlap at power-up that revision D needs (interface specification, section Resets). After ``rst_n`` rises the block clears its tables and holds ``snd_req_ready`` and ``ack_ready`` low for at most 300 cycles. What the ports show during and after each reset is given in the interface specification, section Resets.
+Both clocks must run while either reset is asserted. Each reset enters only the two-flop synchronizer of its own domain, and the ready outputs fall from flops, so no port carries a path from a reset port. Either reset may come alone, and ``rst_n`` and ``presetn`` may come from different reset controllers. No sequencing between them is needed, at power-up either (revision D needs an overlap at power-up, section Revision D). After ``rst_n`` rises the block clears its tables and holds ``snd_req_ready`` and ``ack_ready`` low for at most 300 cycles. What the ports show during and after each reset is given in the interface specification, section Resets.
 
 The clock tree of each level is built inside the block. The clock latency from ``clk`` and ``pclk`` to the block's registers is given at each corner by the block's timing models (their clock tree path arcs).
 
@@ -70,7 +70,7 @@ The delay arcs (clock to output) are nominal, so the chip derates them like any 
 
 * ``clk`` has a period of 1.176 ns (1.111 ns in the 900 MHz grade) and ``pclk`` 10 ns in functional mode, and both have 10 ns in shift mode. The two clocks are asynchronous, and the block constrains its own crossings between them.
 * ``scan_en`` is held by case analysis, at 0 in functional mode and at 1 in shift mode, so no path from it is timed inside the block. The chip must switch it only while the clocks are stopped, or time it itself against the block's netlists and parasitics.
-* ``rst_n`` and ``presetn`` are asynchronous. The block bounds the wire from each reset port to its synchronizer by one core period and checks no hold on it. The chip only has to meet the minimum lengths above, and for revision D the overlap at power-up.
+* ``rst_n`` and ``presetn`` are asynchronous. The block bounds the wire from each reset port to its synchronizer by one core period and checks no hold on it. The chip only has to meet the minimum lengths above.
 * In functional mode the block takes a false path to every ``scan_out`` port. The timing model cannot carry an exception to a port, so its arcs to ``scan_out`` are timed as functional paths, and the chip repeats the false path.
 * The interface paths to the neighbours must fit in the budgets above, with the drivers and loads that the table assumes.
 
@@ -122,7 +122,7 @@ The hand-off checks each file against its netlists in the netlist simulation. A 
 Hand-off
 --------
 
-``make signoff`` gathers revision D's hand-off in ``build/revd/handoff/900``, with the files below. For release 1.3's builds, ``make handoff-frozen`` and ``make handoff-eco`` gather the hand-off of each build in ``build/handoff/frozen`` and ``build/handoff/eco``, ``make handoff-900`` that of the 900 MHz grade (revision A) in ``build/handoff/900``, ``make handoff-revb`` that of revision B in ``build/handoff/revb``, and ``make handoff`` does all four. Nothing of it is committed. The targets build no layout and run no sign-off. A missing source fails them, and so does a layout that differs from the one its sign-off run judged, because the reports would then describe another layout. Setting ``HANDOFF_ALLOW_STALE=1`` ships such a layout and lists every difference at the end of the MANIFEST.
+``make signoff`` gathers revision E's hand-off in ``build/reve/handoff/900``, with the files below, and ``make checks-revd`` gathers revision D's in ``build/revd/handoff/900`` among its other checks. For release 1.3's builds, ``make handoff-frozen`` and ``make handoff-eco`` gather the hand-off of each build in ``build/handoff/frozen`` and ``build/handoff/eco``, ``make handoff-900`` that of the 900 MHz grade (revision A) in ``build/handoff/900``, ``make handoff-revb`` that of revision B in ``build/handoff/revb``, and ``make handoff`` does all four. Nothing of it is committed. The targets build no layout and run no sign-off. A missing source fails them, and so does a layout that differs from the one its sign-off run judged, because the reports would then describe another layout. Setting ``HANDOFF_ALLOW_STALE=1`` ships such a layout and lists every difference at the end of the MANIFEST.
 
 ============================================ ============================================================================
 file                                         content
@@ -147,7 +147,7 @@ file                                         content
 ``reports/model_check.txt``                  every timing model timed against its block at its own corner
 ``scan/udr_{shard,shim}.chains``             scan chains of both levels, flop by flop (section Scan)
 ``reports/chain_check.txt``                  the chain files read back by instance name in the netlist simulation
-``spares/udr_{shard,shim}.spares.csv``       spare cells of each level: instance, type, place, whether used and whether free (grade, revisions B and C)
+``spares/udr_{shard,shim}.spares.csv``       spare cells of each level: instance, type, place, whether used and whether free (the grade and every later revision)
 ``reports/udr_{shard,shim}.spares.txt``      the same by type, with area, TT leakage, utilization and the largest distance to a spare
 ``MANIFEST``                                 every file with its source
 ============================================ ============================================================================
@@ -189,7 +189,7 @@ A later revision changes the ID in the same way. Every bit that goes from 1 to 0
 Revision C
 ----------
 
-Revision C corrects revision B's unlimited retry (specification and interface specification, section Revision C). A way kept at RETRY_LIMIT 15 has its deadline armed again at each retransmit, so it is retransmitted once at every expiry for as long as it is not acknowledged, where revision B retransmits it at every sweep round for 2,048 ticks and then not at all for 2,048 ticks. Its count stays at 15. A chip that sets RETRY_LIMIT to 15 should take revision C or D. Revision B stays released as it is, and its hand-off is unchanged.
+Revision C corrects revision B's unlimited retry (specification and interface specification, section Revision C). A way kept at RETRY_LIMIT 15 has its deadline armed again at each retransmit, so it is retransmitted once at every expiry for as long as it is not acknowledged, where revision B retransmits it at every sweep round for 2,048 ticks and then not at all for 2,048 ticks. Its count stays at 15. A chip that sets RETRY_LIMIT to 15 should take revision C or a later one. Revision B stays released as it is, and its hand-off is unchanged.
 
 The ID tells the revisions apart: 0x5544_5201 is revision A (and every earlier build), 0x5544_5202 revision B and 0x5544_5203 revision C. Bit 1 stays as revision B set it and bit 0 returns to revision A's value. Revision C's hand-off lies under ``build/handoff/revc``.
 
@@ -217,14 +217,23 @@ No spare type has run out at either level. After revision C the shard keeps 334 
 Revision D
 ----------
 
-Revision D is revision C's function with three mends, to the first PSN, to the timestamp at a core reset and to STATUS while the core is in reset (specification and interface specification, section Revision D). Its ID reads 0x5544_5204. At power-up ``rst_n`` and ``presetn`` must be low together for the time that the interface specification gives in section Resets.
+Revision D is revision C's function with three mends, to the first PSN, to the timestamp at a core reset and to STATUS while the core is in reset (specification and interface specification, section Revision D). Its ID reads 0x5544_5204. At power-up ``rst_n`` and ``presetn`` must be low together for the time that the interface specification gives in section Revision D, and a reset of both domains together restarts every first-PSN sequence at 0.
 
-Revision D is laid out anew at both levels, by the same stages as the ECO build and the 900 MHz grade, on the updated kit at 1.111 ns and with spare cells. It keeps the ECO build's outline, block ports, shard outline and shard pin positions, so the chip floorplan and the abstract's pins do not change. It is not a metal-only change, so a chip on revision C takes a full new mask set. Its hand-off lies under ``build/revd/handoff/900``, with the spare lists of its own clusters.
+Revision D is laid out anew at both levels, by the same stages as the ECO build and the 900 MHz grade, on the updated kit at 1.111 ns and with spare cells. It keeps the ECO build's outline, block ports, shard outline and shard pin positions, so the chip floorplan and the abstract's pins do not change. It is not a metal-only change, so a chip on revision C takes a full new mask set. Its rules stay in the tree (``make revd-build``, ``signoff-revd`` and ``checks-revd``), but neither ``make signoff`` nor CI runs them any more. Its hand-off lies under ``build/revd/handoff/900``, with the spare lists of its own clusters.
+
+Revision E
+----------
+
+Revision E is revision D's function with one rule changed (specification and interface specification, section Revision E). No reset clears the timestamp or a shard's insertion count, so every shard's first PSNs resume after any reset where they stopped, and the first-PSN bound holds across core resets, APB resets and resets of both domains. A check copy beside each of them, holding its complement, lets only the first reset after power-up clear it, so the chip needs no overlap of the two resets at power-up. Its ID reads 0x5544_5205. A chip that resets the block while it is in service should take revision E.
+
+Revision E is the build that ``make signoff`` builds and signs off. It is laid out anew at both levels from its own patched RTL, by the same stages as revision D (the layout on the stock kit, the kit update's ECO and the 900 MHz grade with its spare cells), on the updated kit at 1.111 ns. It keeps the outline, block ports, shard outline and shard pin positions of the freeze, as revision D does, so the chip floorplan and the abstract's pins do not change. It is not a metal-only change from revision D, so a chip on revision D takes a full new mask set. Its hand-off lies under ``build/reve/handoff/900``, with the spare lists of its own clusters.
 
 Sign-off status
 ---------------
 
-Revision D passed sign-off at both levels in one ``make signoff`` on a clean checkout (run revd-07, runs/revision-d.rst). Flat timing across the hierarchy, with the parasitics read ahead of the constraints as sign-off reads them, is met at 1.111 ns by 5.4 ps of setup at SS and 13.6 ps of hold at FF. Its hand-off passes its own checks: the plain constraints move no slack by more than 0.001 ps, every timing model is at most 3.1 ps optimistic against its block, and both chain files read back by name. All five builds of release 1.3 passed sign-off at both levels in one uninterrupted ``make signoff`` on a clean checkout of commit b6e4981, with the SRAM derated by 10% on its delays alone. Timed on the same layouts with the derived derates, only the frozen build meets its limits (runs/rel13-derates.rst).
+Revision E passed sign-off at both levels in one ``make signoff`` on a clean checkout (run reve-02, runs/revision-e.rst). Flat timing across the hierarchy, with the parasitics read ahead of the constraints as sign-off reads them, is met at 1.111 ns by 5.3 ps of setup at SS and 14.1 ps of hold at FF. Its hand-off passes its own checks: the plain constraints move no slack by more than 0.001 ps, every timing model is at most 0.48 ps optimistic against its block, and both chain files read back by name.
+
+Revision D passed sign-off at both levels in one ``make signoff`` on a clean checkout (run revd-07, runs/revision-d.rst), when that target still built revision D. Flat timing across the hierarchy, with the parasitics read ahead of the constraints as sign-off reads them, is met at 1.111 ns by 5.4 ps of setup at SS and 13.6 ps of hold at FF. Its hand-off passes its own checks: the plain constraints move no slack by more than 0.001 ps, every timing model is at most 3.1 ps optimistic against its block, and both chain files read back by name. All five builds of release 1.3 passed sign-off at both levels in one uninterrupted ``make signoff`` on a clean checkout of commit b6e4981, with the SRAM derated by 10% on its delays alone. Timed on the same layouts with the derived derates, only the frozen build meets its limits (runs/rel13-derates.rst).
 
 These flat timing figures, and every slack of a path that starts or ends at an SRAM, rest on the SRAM's typical-only timing view, so they are estimates.
 

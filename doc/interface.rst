@@ -147,17 +147,16 @@ configuration written while requests are in flight                    an operati
 Resets
 ------
 
-Each reset is asserted asynchronously at its port and both assertion and release pass through a two-flop synchronizer in its own domain (``presetn`` also through one on ``clk``, which only clears the timestamp). No port accepts a transfer while the logic behind it is in reset. The ready of a domain falls one edge before its logic is reset, and rises no earlier than the edge at which its logic leaves reset. Both clocks must run during either reset.
+Each reset is asserted asynchronously at its port and both assertion and release pass through a two-flop synchronizer in its own domain. No port accepts a transfer while the logic behind it is in reset. The ready of a domain falls one edge before its logic is reset, and rises no earlier than the edge at which its logic leaves reset. Both clocks must run during either reset.
 
 ========================== ========================================================
 reset                      minimum length
 ========================== ========================================================
 ``rst_n``                  32 ``clk`` cycles
 ``presetn``                4 ``pclk`` cycles
-both together, at power-up 8 ``clk`` cycles in which ``rst_n`` and ``presetn`` are both low
 ========================== ========================================================
 
-The derivation is in the specification, section Minimum reset lengths. Shorter pulses are not supported.
+The derivation is in the specification, section Minimum reset lengths. Shorter pulses are not supported. The two resets may come in any order and with any overlap, at power-up too.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -168,8 +167,8 @@ Edges are ``clk`` edges counted from the fall of ``rst_n``. Each figure is one e
 * At edge 4 the top's logic is reset. ``snd_rsp_valid`` and ``rtx_valid`` are 0 from edge 4 and their data outputs are 0. At edge 6 the shards are reset. All results and retransmits still in flight are lost.
 * While ``rst_n`` is low all core outputs stay at 0.
 * After ``rst_n`` rises the shards clear their tables in 256 cycles. ``snd_req_ready`` and ``ack_ready`` rise together, at most 300 edges after ``rst_n`` rises, and a transfer in the first cycle with ready high is accepted. The table is empty, so the first send on every key returns SENT_NEW.
-* The timestamp is not cleared. It steps ahead once at edge 5, by the ticks that the specification gives in section Timestamp and sweeper, holds while the core is in reset, and counts on from the release of the core reset, through the table clear, at the TICK that the core holds. The sweep pointer restarts at 0, and the first sweep is issued one interval after ready rises.
-* The insertion count of every shard restarts at 0.
+* The timestamp is not cleared and takes no step. It holds while the core is in reset, and counts on from the release of the core reset, through the table clear, at the TICK that the core holds. The sweep pointer restarts at 0, and the first sweep is issued one interval after ready rises.
+* The insertion count of every shard is kept, so the first PSNs of every shard resume where they stopped, and the bound of the specification's section Send holds across the reset.
 * The APB side keeps running and keeps its register values. Counter snapshots show the old values until the first status transfer after the reset, then restart from 0. STATUS reads 0 from at most 3 ``pclk`` cycles after the top's logic is reset (edge 4) until the first status transfer after the release. Bit 1 then returns once the core has captured the configuration again, and bit 0 once it has cleared its tables.
 * The core uses the reset values of the register table until the first configuration transfer after the reset, which completes within 24 ``pclk`` cycles, before ready rises. Every request accepted after a core reset therefore sees the APB configuration.
 
@@ -189,7 +188,7 @@ Both resets
 
 Each domain behaves as above. When both are released, the core first uses the reset values and then, within 24 ``pclk`` cycles after the later release, whatever the APB registers hold. A reset of either domain in any cycle of a transfer between the clocks neither creates nor loses a transfer. It can repeat one, which is harmless because every transfer carries the whole configuration or the whole status.
 
-The timestamp, and with it the first-PSN sequence of every shard, restarts at 0 only at a reset of both domains together, which power-up must provide for the time in the table above. The bound on first PSNs in the specification's section Send does not span such a reset.
+The timestamp and every insertion count are kept as at a core reset alone, so the first-PSN sequences resume where they stopped and the bound on first PSNs in the specification's section Send holds across a reset of both domains too. Only power-up starts them at 0 (specification, section Timestamp and sweeper).
 
 Scan
 ----
@@ -199,7 +198,7 @@ In shift mode ``scan_en`` is high and both clocks run at 100 MHz. Chain ``c`` be
 Revision B
 ----------
 
-Revision B is seen at the ports exactly as above, except for revision D's three mends (section Revision D), the two registers and the retry limit cases below.
+Revision B is seen at the ports exactly as above, except for revision D's three mends and revision E's change (sections Revision D and Revision E), the two registers and the retry limit cases below.
 
 ========= ================ ====== ====== ============= ========================================================
 offset    name             access bits   reset         meaning
@@ -258,16 +257,29 @@ a way at count 15 expires while an acknowledgment for it is in flight as for any
 Revision D
 ----------
 
-Revision D is seen at the ports as revision C, except for ID and three mends that the sections above state:
+Revision D is seen at the ports as revision C, except for ID and three mends:
 
 * the first PSN of a new entry (specification, section Send),
-* the timestamp, the insertion count and STATUS at a core reset (section Core reset alone),
-* the restart of the timestamp at a reset of both domains together, with its length at power-up (sections Resets and Both resets).
+* STATUS while the core is in reset (section Core reset alone),
+* the timestamp at a core reset alone and at a reset of both domains together, as below.
 
-Revision C and the builds before it differ from the sections above in these points, as the specification gives in section Revision D. Revision D is laid out anew, by the same stages as the ECO build and the 900 MHz grade, and keeps the ECO build's outline, ports and shard pin positions.
+In revision D a core reset alone steps the timestamp ahead once at edge 5, by the ticks that the specification gives in section Revision D, and the insertion count of every shard restarts at 0. The timestamp then holds while the core is in reset and counts on from the release as above. At a reset of both domains together the timestamp and every insertion count restart at 0, and so does every first-PSN sequence. For this ``presetn`` also enters a synchronizer on ``clk``, which only clears the timestamp, and at power-up ``rst_n`` and ``presetn`` must be low together for at least 8 ``clk`` cycles. The bound on first PSNs spans a core reset alone only within the limit that the specification gives in section Revision D, and never a reset of both domains.
+
+Revision C and the builds before it differ from revision D as the specification gives in section Revision D. Revision D is laid out anew, by the same stages as the ECO build and the 900 MHz grade, and keeps the ECO build's outline, ports and shard pin positions.
 
 ========= ================ ====== ====== ============= ========================================================
 offset    name             access bits   reset         meaning
 ========= ================ ====== ====== ============= ========================================================
 0x030     ID               ro     [31:0] 0x5544_5204   block identifier
+========= ================ ====== ====== ============= ========================================================
+
+Revision E
+----------
+
+Revision E is seen at the ports as revision D, except for ID and the timestamp and insertion counts at every reset, which the sections above state (sections Resets, Core reset alone and Both resets). No reset clears them, a core reset takes no step, and power-up needs no overlap of the two resets. Revision D and the builds before it differ from the sections above in these points, as section Revision D gives. Revision E is laid out anew like revision D and keeps its outline, ports and shard pin positions.
+
+========= ================ ====== ====== ============= ========================================================
+offset    name             access bits   reset         meaning
+========= ================ ====== ====== ============= ========================================================
+0x030     ID               ro     [31:0] 0x5544_5205   block identifier
 ========= ================ ====== ====== ============= ========================================================

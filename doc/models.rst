@@ -217,7 +217,7 @@ A peer that restarts on every marked packet instead goes back to the start of it
 
 ``messages_stale`` shows a second path. After a give-up, an old copy of the earlier life's first packet is still in flight when the key is re-inserted, and it reaches the peer before the new life's first packet. The peer starts on it, and its acknowledgment retires the new life's first packet. The shim sets no quiet time before a key can be inserted again, so this case needs a bound on the network lifetime, or a peer that can order lives by their first PSN.
 
-The model leaves the first PSN free and assumes ``FRESH_FIRST``. The block's rule, given in the specification's section Send, adds the shard's insertion count to the timestamp, so that two lives of one key get different first PSNs within the bound given there. That is the first half of ``FRESH_FIRST``. The second half keeps the new life's first two PSNs out of the range that the peer still accepts for the earlier life, which depends on how far that life ran. The shim no longer holds that once the entry is gone, so the second half stays an assumption on the network and the peer, as ``QUIET_REINSERT`` does.
+The model leaves the first PSN free and assumes ``FRESH_FIRST``. The block's rule, given in the specification's section Send, adds the shard's insertion count to the timestamp. Each shard's first PSNs then come from one sequence that never goes back at any reset, so two lives of one key get different first PSNs within the bound given there, across resets too. That is the first half of ``FRESH_FIRST``. The second half keeps the new life's first two PSNs out of the range that the peer still accepts for the earlier life, which depends on how far that life ran. The shim no longer holds that once the entry is gone, so the second half stays an assumption on the network and the peer, as ``QUIET_REINSERT`` does.
 
 Decisions
 ---------

@@ -32,12 +32,12 @@ Send
 
 * Hit (valid and all 24 key bits equal), window below 32: the result is SENT with PSN ``next``, and ``next`` is incremented. When the window was 0, the deadline is armed at ``now + timeout`` (mod 4096). The age is set to ``now[11:5]``.
 * Hit, window 32: the result is STALLED with PSN 0 and the entry is unchanged.
-* Miss: the entry is written into the lowest-numbered invalid way, or else into the idle way with the largest idle age (ties to the lowest way). The new entry has ``oldest = P0``, ``next = P0 + 1``, an empty bitmap, deadline ``now + timeout``, retry count 0 and age ``now[11:5]``, where ``P0 = ({now, 12'h000} + insert_count) mod 2^24`` and ``insert_count`` is a 24-bit count, wrapping, of the insertions of the shard since the core reset (0 for the first). ``P0[11:0]`` is therefore ``insert_count[11:0]`` and ``P0[23:12]`` is the 12-bit sum ``now + insert_count[23:12]``. The result is SENT_NEW with PSN P0. SENT_NEW tells the transport engine that the peer must restart its expected PSN at P0.
+* Miss: the entry is written into the lowest-numbered invalid way, or else into the idle way with the largest idle age (ties to the lowest way). The new entry has ``oldest = P0``, ``next = P0 + 1``, an empty bitmap, deadline ``now + timeout``, retry count 0 and age ``now[11:5]``, where ``P0 = ({now, 12'h000} + insert_count) mod 2^24`` and ``insert_count`` is a 24-bit count, wrapping, of the insertions of the shard since power-up (0 for the first). ``P0[11:0]`` is therefore ``insert_count[11:0]`` and ``P0[23:12]`` is the 12-bit sum ``now + insert_count[23:12]``. The result is SENT_NEW with PSN P0. SENT_NEW tells the transport engine that the peer must restart its expected PSN at P0.
 * Miss with no invalid and no idle way: the result is NO_ENTRY with PSN 0 and nothing changes.
 
 The first PSN is taken from the timestamp and the shard's insertion count, so that a destination that was evicted and inserted again starts at a first PSN other than its earlier one. The protocol models showed that the timestamp alone repeats for two lives of one key that start within one tick, which an eviction under set pressure can cause, and the peer then takes the new first packet for a duplicate.
 
-Each shard hands out first PSNs from a 24-bit sequence that advances by 1 at each insertion and by 4,096 at each tick, and a core reset steps the timestamp ahead so far that the sequence resumes beyond every value handed out before the reset (section Timestamp and sweeper). Counted without wrap the sequence only grows, so two lives of one key get different first PSNs unless ``4,096 x T + I >= 16,777,216``, where T counts the ticks between their starts (a core reset's step included) and I the insertions of their shard between them. Lives that start fewer than 2,048 ticks apart with fewer than 8,388,608 insertions of the shard between them always differ. The bound holds for any time that ``rtx_ready`` stays low and across core resets alone. A reset of both domains together restarts the sequence at 0 (section Minimum reset lengths), and the bound does not span it.
+Each shard hands out first PSNs from one 24-bit sequence that advances by 1 at each insertion and by 4,096 at each tick. No reset moves it back, because no reset clears the timestamp or the insertion count (section Timestamp and sweeper), and an insertion whose result a reset loses is counted like any other. For two lives of one key, ``P0_2 - P0_1 = 4,096 x T + I`` (mod 2^24) exactly, where T counts the ticks by which ``now`` advanced between their starts and I the insertions of their shard between them. The two first PSNs therefore differ unless ``4,096 x T + I >= 16,777,216``. Lives that start fewer than 2,048 ticks apart with fewer than 8,388,608 insertions of the shard between them always differ. The bound holds for any time that ``rtx_ready`` stays low, across core resets, APB resets and resets of both domains together, and whatever the number of results since any reset. It does not span a power cycle, after which every sequence starts at 0 again.
 
 A stale packet of an earlier life that is still in the network when the key is inserted again is not prevented: the shim keeps no quiet time before re-insertion, so the network's packet lifetime must be shorter than the time an entry takes to go idle and age out or be evicted.
 
@@ -242,9 +242,11 @@ A cap of exactly ``8 * TICK_eff`` would give a round of exactly 2,048 ticks at t
 
 Because ``now[11:5]`` wraps after 128 age units and AGE_LIMIT is at most 63, a sweep round of at most 64 units always sees an idle way while its idle age lies between AGE_LIMIT + 1 and 127.
 
-A core reset does not clear ``now``. It steps ``now`` ahead once, by ``floor(S / 4096) + 2`` ticks, where S is a 24-bit count, wrapping, of the SENT_NEW results returned on ``snd_rsp_*`` since the previous core reset, and S then restarts at 0. ``now`` holds its value while the core is in reset and counts on from the release, through the table clear, at the TICK that the core holds (the reset value until the first configuration transfer). The step puts every shard's first-PSN sequence (section Send) beyond each value that it handed out before the reset, because ``4,096 x (now + floor(S / 4096) + 2) > 4,096 x now + S + 4,096`` and the insertions whose results the reset loses are far fewer than 4,096. The tables are empty after the reset and deadlines and ages are relative to ``now``, so the step changes nothing else. ``sweep_ptr`` restarts at 0, and the first sweep is issued one interval after every shard has finished its table clear.
+No reset clears ``now`` or a shard's insertion count. A core reset, an APB reset or both together leave both as they are. ``now`` holds while the core is in reset and counts on from the release, through the table clear, at the TICK that the core holds (the reset value until the first configuration transfer). The insertion count holds as well, since no insertion happens in reset. Every shard's first-PSN sequence (section Send) therefore resumes where it stopped. The tables are empty after a core reset and deadlines and ages are relative to ``now``, so the held timestamp changes nothing else. ``sweep_ptr`` restarts at 0, and the first sweep is issued one interval after every shard has finished its table clear.
 
-``now`` and S return to 0 only while the core is in reset and ``presetn`` is low as well. ``presetn`` reaches the ``clk`` domain for this through a two-flop synchronizer of its own, and power-up must hold both resets low together (section Minimum reset lengths).
+After power-up both registers start at 0 all the same. No reset input tells power-up apart from a later reset, so each of them has a check copy beside it, with no reset, that holds its complement (``time_check`` in ``udr_sweeper``, 12 bits, and ``insert_check`` in each ``udr_shard_update``, 24 bits). The copy is written with its register while the two agree. At a ``clk`` edge at which the level's reset is asserted (the core reset in the top, the shard's reset in a shard), a register and copy that disagree are set to 0 and to all ones. The first reset after power-up finds them apart and clears, and every later reset finds them together and keeps the value. A random power-up state agrees by chance with a probability of 2^-12 for the timestamp and 2^-24 for a count, and that register then starts from an arbitrary value, which is harmless because nothing was handed out before power-up. In four-state simulation an unknown copy takes the clear branch too, because the simulator treats an unknown condition as false, so the simulation starts from 0 as silicon does when the two disagree.
+
+A check copy recognizes power-up and nothing else. An upset that changes a register or its copy while power is on makes the next reset of that level clear the register, and the bound of section Send does not span that reset. A scan test leaves both as its patterns left them, so the first reset after the test clears unless the patterns left a register and its copy in agreement.
 
 Clocks, resets and crossings
 ----------------------------
@@ -253,7 +255,7 @@ Clocks, resets and crossings
 * ``pclk`` at 100 MHz is asynchronous to ``clk`` and drives only the APB slave and its half of the crossings, in the west column.
 * In scan shift both clocks run at 100 MHz with ``scan_en`` high.
 
-Each reset port enters a two-flop synchronizer in its own domain, with synchronous assertion and release (``udr_reset_sync``). The synchronizer output clears the ready flop of the domain at the next edge, and the rest of the domain is reset one edge later through a further flop. The ready output therefore falls from a flop, never asynchronously, and the logic behind it clears one edge after the ready has fallen. A transfer that completes in the edges before that is discarded by the reset. On release the same order holds. The ready flop may rise when the synchronizer releases, and the logic leaves reset at the same edge at which the first transfer can complete. The core reset reaches the shards through two more flops in the centre column. Two more synchronizers cross between the domains without resetting anything: ``presetn`` enters one on ``clk``, whose output only lets a reset of both domains clear the timestamp (section Timestamp and sweeper), and the core's reset state enters one on ``pclk``, which holds STATUS at 0 while the core is in reset.
+Each reset port enters a two-flop synchronizer in its own domain, with synchronous assertion and release (``udr_reset_sync``). The synchronizer output clears the ready flop of the domain at the next edge, and the rest of the domain is reset one edge later through a further flop. The ready output therefore falls from a flop, never asynchronously, and the logic behind it clears one edge after the ready has fallen. A transfer that completes in the edges before that is discarded by the reset. On release the same order holds. The ready flop may rise when the synchronizer releases, and the logic leaves reset at the same edge at which the first transfer can complete. The core reset reaches the shards through two more flops in the centre column.
 
 Configuration crosses from ``pclk`` to ``clk`` and status (the counters and core ready) from ``clk`` to ``pclk``. Each crossing is a four-phase level handshake that runs continuously:
 
@@ -263,7 +265,7 @@ Configuration crosses from ``pclk`` to ``clk`` and status (the counters and core
 
 The holding registers and the synchronizer flops (``udr_sync``, two flops) are not reset, so a reset never changes data under a capture. ``req`` and ``ack`` are reset with their domain. Because the loop runs continuously, a reset of either side neither creates nor loses a transfer. It at most repeats one, and the whole configuration is sent again within one round. One round is four synchronized crossings of at most 3 edges each, about 6 pclk and 6 clk cycles or 67 ns. The core's configuration equals the APB registers at most two rounds after a write completes or after the later reset ends, and the interface specification allows 24 ``pclk`` cycles for it.
 
-The core's reset state (the output of its reset synchronizer) also crosses to ``pclk``, through a two-flop synchronizer of its own, and qualifies STATUS as the interface specification gives in section Core reset alone.
+The core's reset state (the output of its reset synchronizer) is the only reset that crosses between the domains. It enters a two-flop synchronizer of its own on ``pclk``, which resets nothing and holds STATUS at 0 while the core is in reset, as the interface specification gives in section Core reset alone. ``presetn`` reaches no flop on ``clk``.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -278,8 +280,6 @@ Both clocks must run during either reset.
 * The APB side's synchronizer of the core's reset state sees every core reset that lasts longer than one ``pclk`` cycle (10 ns), and 32 cycles (37.6 ns) last more than three of them.
 
 ``presetn`` must stay low for at least 4 ``pclk`` cycles. The synchronizer needs 2 of them. When the APB's configuration ``req`` falls by reset, the core captures within 3 ``clk`` edges (3.5 ns), far inside one ``pclk`` cycle.
-
-At power-up ``rst_n`` and ``presetn`` must also be low together for at least 8 ``clk`` cycles, so that ``now`` and the count S behind its step start at 0 (section Timestamp and sweeper). The clear needs the core's logic in reset and the ``clk`` copy of ``presetn`` low at one ``clk`` edge. After the later of the two falls the core's logic is in reset within 5 edges and the copy is low within 3, and both stay low for at least 2 edges after the earlier rise, so 8 cycles of overlap give the clear at least four edges. A later reset of both domains that overlaps as long restarts them too, and a shorter overlap may not.
 
 The table clear starts after release. Each shard writes all 256 sets of its four SRAMs to zero in 256 cycles and then raises ``init_done``. ``snd_req_ready`` and ``ack_ready`` stay low until every shard has done so, about 265 cycles after ``rst_n`` rises and at most 300.
 
@@ -452,7 +452,7 @@ Before the clusters were placed, we measured the slack at the registers that rev
 Revision B
 ----------
 
-Revision B is a later change of function, made as a metal-only change of the 900 MHz grade's layout. Revision A is the grade with its spare cells. Everything above except revision D's three mends (section Revision D) holds for revision B, with two changes:
+Revision B is a later change of function, made as a metal-only change of the 900 MHz grade's layout. Revision A is the grade with its spare cells. Everything above except revision D's three mends and revision E's change (sections Revision D and Revision E) holds for revision B, with two changes:
 
 * ID reads 0x5544_5202.
 * RETRY_LIMIT 15 means no limit. A valid way with packets outstanding whose deadline has passed is retransmitted at every visit of its set and is never dropped. Its count rises to 15 and stays there. RETRY_LIMIT 0 to 14 behave as before.
@@ -593,17 +593,47 @@ The reference model follows every arming of a deadline (an insertion, a send int
 Revision D
 ----------
 
-Revision D is revision C's function with three mends, and the ID reads 0x5544_5204. Everything that holds for revision C holds for revision D, except these, which the sections above state:
+Revision D is revision C's function with three mends, and the ID reads 0x5544_5204. Everything that holds for revision C holds for revision D, except these:
 
-* The first PSN adds a 24-bit insertion count to the timestamp, with the bound given in section Send.
-* A core reset steps ``now`` ahead instead of clearing it, and ``now`` returns to 0 only when both resets are low together (sections Timestamp and sweeper and Minimum reset lengths).
+* The first PSN adds a 24-bit insertion count to the timestamp, as section Send gives.
+* A core reset alone steps ``now`` ahead instead of clearing it, and a reset of both domains together returns ``now`` to 0, as given below.
 * STATUS reads 0 while the APB side sees the core in reset (interface specification, section Core reset alone).
+
+In revision D a core reset alone steps ``now`` ahead once, by ``floor(S / 4096) + 2`` ticks, where S is a 24-bit count, wrapping, of the SENT_NEW results returned on ``snd_rsp_*`` since the previous core reset. S then restarts at 0, and so does the insertion count of every shard. ``now`` holds while the core is in reset and counts on from the release, as in revision E. While S stays below 2^24, the step puts every shard's sequence beyond each value that it handed out before the reset, because ``4,096 x (now + floor(S / 4096) + 2) > 4,096 x now + S + 4,096`` and the insertions whose results the reset loses are far fewer than 4,096. The bound of section Send therefore spans a core reset alone, with the step counted in T, as long as fewer than 16,777,216 SENT_NEW results have left since the previous core reset.
+
+``now``, S and every insertion count return to 0 while the core is in reset and ``presetn`` is low as well, so every sequence restarts at 0 and the bound does not span a reset of both domains. ``presetn`` reaches the ``clk`` domain for this through a two-flop synchronizer of its own (``u_apb_reset_clk``), whose output resets nothing else. Power-up must hold ``rst_n`` and ``presetn`` low together for at least 8 ``clk`` cycles. The clear needs the core's logic in reset and the ``clk`` copy of ``presetn`` low at one ``clk`` edge. After the later of the two falls the core's logic is in reset within 5 edges and the copy is low within 3, and both stay low for at least 2 edges after the earlier rise, so 8 cycles of overlap give the clear at least four edges. A later reset of both domains that overlaps as long restarts the sequences too, and a shorter overlap may not.
 
 In revision C and every earlier build, ``insert_count`` has 12 bits and ``P0 = {now, insert_count}``, every core reset clears ``now``, which then counts from 0 at the release, and STATUS keeps its last snapshot while the core is in reset. The power-up overlap of the two resets does not apply to them.
 
 Revision D's RTL and testbench changes are one more patch, which the build applies after revision C's to a copy of its own. The copies of revisions B and C stay as they are.
 
 Revision D is not a metal-only change. Both levels are laid out anew from the patched RTL by the same stages as the ECO build and the 900 MHz grade, on the updated kit, with ``clk`` at 1.111 ns and with spare cells (section Spare cells). The outlines, the block's ports and the shard pin positions are those of the ECO build.
+
+Revision E
+----------
+
+Revision E is revision D's function with one rule changed, and the ID reads 0x5544_5205. The sections above describe it. It differs from revision D in these points:
+
+* No reset clears the timestamp or a shard's insertion count, so a core reset takes no step and a reset of both domains no longer restarts the sequences (section Timestamp and sweeper). The block keeps no count of SENT_NEW results.
+* A check copy beside the timestamp and beside each insertion count, holding its complement, lets only the first reset after power-up set it to 0. Power-up therefore needs no overlap of the two resets, and ``presetn`` has no synchronizer on ``clk`` (section Clocks, resets and crossings).
+* The first-PSN bound of section Send holds across every reset, whatever the number of results.
+
+Revision D and every earlier build differ from the sections above as section Revision D states. STATUS, the SRAM derates and everything else are as in revision D.
+
+Revision E's RTL and testbench changes are one more patch, which the build applies after revision D's to a copy of its own. The copies of revisions B, C and D stay as they are.
+
+Revision E is not a metal-only change either. Both levels are laid out anew from the patched RTL by the same stages as revision D (the layout on the stock kit, the kit update's ECO and the 900 MHz grade with its spare cells), with ``clk`` at 1.111 ns. The outlines, the block's ports and the shard pin positions are again those of the ECO build, which are the freeze's.
+
+Tests
+~~~~~
+
+The patched testbench follows the rule. Its reference model counts each shard's insertions from power-up and keeps them at every reset. A send lost at a core reset may still have been inserted, so the first new entry of a shard after the reset may lie up to that many insertions past the model's count, and the model takes them in. The timestamp must never run backwards between two sightings less than a wrap apart, across resets too. Three runs cover the rule:
+
+* first_psn_reset inserts three new keys of one shard, then 500 more keys of that shard, waits 20,000 to 40,000 cycles and applies a core reset alone. The three keys, sent first after the reset, must get first PSNs other than their earlier ones, and exactly those that the shard's resumed count gives. A second core reset follows 4,200 more new entries, with the same checks.
+* first_psn_both does the same with one reset of both domains. ``rst_n`` is low for 40 to 129 cycles, and ``presetn`` is low for 4 to 9 ``pclk`` cycles, falling between 3 ``clk`` cycles before ``rst_n`` falls and 16 cycles before it rises, so the two are low together for at least 8 cycles. The keys are sent once the readies and ``apb_pready`` are high.
+* first_psn_lives runs at TICK 65,535 with ``rtx_ready`` high, and acknowledges every new key with ``ack_psn = P0 + 1`` as its result arrives. It returns 16,777,256 SENT_NEW results: 16,760,031 on six of the shards other than one shard s, 16,884 on shard s, then key K on shard s, then 340 more on the six. A core reset of 32 to 71 cycles follows, then 500 new keys of shard s, and K again once the timestamp reads K's timestamp plus 4 (the high half of K's count). K must get a first PSN other than its earlier one, and the one that the resumed count gives. The timestamp is read from new keys of the eighth shard, which gets no insertion before the reset, so that their first PSNs carry the timestamp itself whatever a reset does to the counts. Traffic stops over the last tick of every age unit, because the reference model takes ages from the timestamp that it last saw, a few cycles behind the design's, and would choose another victim between ways aged on either side of a change of ``now[11:5]``.
+
+first_psn_both and first_psn_reset form one run of sign-off's bench, which fails on revision D's RTL (``make bench-reve-bad``). first_psn_lives takes about 17 million cycles, so it is not in that bench. ``make bench-lives`` runs it on its own, and ``make signoff`` runs that target among revision E's checks. ``make bench-lives-bad`` runs it on revision D's RTL, where K's earlier first PSN is handed out again.
 
 Protocol models
 ---------------
@@ -615,4 +645,4 @@ Testbench
 
 The testbench run reset_crossing places each reset at its minimum length in every cycle of one configuration transfer and one status transfer, from ``req`` rising to ``ack`` falling. A reset is sampled only by its own clock, so ``rst_n`` alone is placed at every ``clk`` edge, ``presetn`` alone at every ``pclk`` edge, and both together at every edge of either clock, in a window of 120 ns, which is two handshake rounds. Every trial starts from both resets at a multiple of 1,470 ns, where the two clocks return to the same phase (1,250 ``clk`` and 147 ``pclk`` cycles). Both handshakes then run the same cycles in every trial, and only the position of the reset under test changes. An APB read may return a written value, a reset value, or a counter value that the core held within the 24 ``pclk`` cycles before it. After the reset the timestamp must advance at the TICK that the interface specification names for that reset.
 
-The default item of the register write decode in the APB slave cannot be reached. The write decode runs only for a write to one of the six read-write offsets, and the read decode refuses every other offset with ``apb_pslverr``. The coverage check of sign-off excludes it for that reason.
+The default item of the register write decode in the APB slave cannot be reached. The write decode runs only for a write to one of the six read-write offsets, and the read decode refuses every other offset with ``apb_pslverr``. Sign-off's coverage check counts it as uncovered and passes. It is not excluded, because an exclusion names an item by its text, and the same text is that of the read decode's default item, which drives ``apb_pslverr`` and which the APB run reaches.
