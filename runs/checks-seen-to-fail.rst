@@ -577,3 +577,48 @@ whose assign was given an expression (``assign init_done =
 output_init_done & scan_en;``) it stopped with exit code 1::
 
    hold census: /tmp/bad_assign.v: unparsed assign: assign init_done = output_init_done & scan_en
+
+Revision E's new runs
+---------------------
+
+``make bench-reve-bad`` runs revision E's bench on a copy in build/reve-bad
+that holds revision D's RTL and revision E's testbench, as
+``bench-revd-bad`` does for revision D, and passes only when the run
+``first_psn_both,first_psn_reset`` fails. ``make bench-lives-bad`` builds
+first_psn_lives on revision D's RTL with revision E's testbench in
+build/reve-lives/revd and passes only when the run fails with K's first PSN
+handed out again. Both were run on commit c18bed4.
+
+======================================  ==================================================  ============
+run                                     case                                                on revision
+                                                                                            D's RTL
+======================================  ==================================================  ============
+first_psn_both,first_psn_reset          three keys inserted first after a reset of both     fail, 3,676
+                                        domains, after 503 new entries of their shard,      errors
+                                        then twice after a core reset alone
+first_psn_lives (``bench-lives-bad``)   key K of shard 2 inserted again after a core        fail, 504
+                                        reset that followed 16,777,256 SENT_NEW results     errors
+======================================  ==================================================  ============
+
+.. code-block:: text
+
+   first_psn_both   ERROR ... key a6b686 got first psn 000000 again, the first insertion of shard 7 after a
+                    core reset of 53 cycles with an APB reset of 8 pclk cycles from cycle 13
+                    key a6b686 of shard 7: first psn 000000, then 000000 after a core reset of 53 cycles ...
+   first_psn_lives  key 1a6cae: first psn 10d1f4, count 16884 of shard 2, 16777256 SENT_NEW results
+                    ERROR ... key 1a6cae got first psn 10d1f4 again after a core reset of 63 cycles,
+                    16777791 SENT_NEW results after power-up
+
+On revision D's RTL the reset of both domains cleared the timestamp and the
+insertion counts, so the three keys got 000000 to 000002 again. In the
+new-lives run revision D's step was 2 ticks, because its count of results
+had wrapped to 40, and shard 2's count restarted at 0, so K's first PSN came
+round again 500 insertions and 4 ticks after its earlier life. Every other
+error of the two runs is the reference model's check of the first PSN and
+the timestamp, which expects the counts to resume. The same bench failed
+four more runs on revision D's RTL, as expected: apb, reset_core,
+reset_apb,reset_both and reset_crossing on the ID 0x5544_5204 and on the
+counts after their resets, and latency,backpressure on the counts after the
+reset between its two tests. Revision E's own bench passed all 16 items,
+and first_psn_lives passed on revision E (17,688,138 edges; K got 10d1f4,
+then 1113e9).

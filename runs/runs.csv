@@ -138,3 +138,7 @@ revd-05,udr_shard,signoff (revision D),5.7,0.0,14.0,not run,0,2081.2,13186
 revd-06,udr_shim,signoff (revision D),5.4,0.0,13.6,not run,0,4755.0,26691
 revd-07,udr_shard,signoff (revision D; clean checkout),5.7,0.0,14.0,not run,0,2081.2,13186
 revd-07,udr_shim,signoff (revision D; clean checkout),5.4,0.0,13.6,not run,0,4755.0,26691
+reve-01,udr_shard,signoff (revision E; constant marks; gatesim failed),5.5,0.0,12.0,not run,0,2103.6,13600
+reve-01,udr_shim,signoff (revision E; constant marks; levels failed),8.7,0.0,14.3,not run,0,4796.5,27443
+reve-02,udr_shard,signoff (revision E; clean checkout),4.7,0.0,14.0,not run,0,2094.1,13280
+reve-02,udr_shim,signoff (revision E; clean checkout),7.1,0.0,14.1,not run,0,4778.9,27063

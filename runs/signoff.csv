@@ -84,6 +84,23 @@ udr_shard-900d,setup_slack_ns,0.005746
 udr_shard-900d,synth_cells,10044
 udr_shard-900d,timed_endpoints,12768
 udr_shard-900d,wire_length_um,151414
+udr_shard-900e,bench_ack_rate_pct,100
+udr_shard-900e,bench_send_latency_cycles,9
+udr_shard-900e,bench_send_rate_pct,100
+udr_shard-900e,bench_workload_end_ns,9781.2
+udr_shard-900e,bench_workload_start_ns,885.2
+udr_shard-900e,cell_area_um2,2094.13
+udr_shard-900e,core_area_um2,15250.9
+udr_shard-900e,die_area_um2,15250.9
+udr_shard-900e,excepted_endpoints,0
+udr_shard-900e,exceptions,2
+udr_shard-900e,hold_slack_ns,0.014035
+udr_shard-900e,period_ns,1.111
+udr_shard-900e,power_mw,25.3779
+udr_shard-900e,setup_slack_ns,0.004666
+udr_shard-900e,synth_cells,10213
+udr_shard-900e,timed_endpoints,12868
+udr_shard-900e,wire_length_um,150286
 udr_shard-eco,bench_ack_rate_pct,100
 udr_shard-eco,bench_send_latency_cycles,9
 udr_shard-eco,bench_send_rate_pct,100
@@ -191,6 +208,24 @@ udr_shim-900d,setup_slack_ns,0.005373
 udr_shim-900d,synth_cells,18473
 udr_shim-900d,timed_endpoints,33775
 udr_shim-900d,wire_length_um,632618
+udr_shim-900e,bench_ack_rate_pct,100
+udr_shim-900e,bench_send_latency_cycles,9
+udr_shim-900e,bench_send_rate_pct,100
+udr_shim-900e,bench_workload_end_ns,9781.2
+udr_shim-900e,bench_workload_start_ns,885.2
+udr_shim-900e,cell_area_um2,4778.92
+udr_shim-900e,core_area_um2,168545
+udr_shim-900e,die_area_um2,168545
+udr_shim-900e,excepted_endpoints,669
+udr_shim-900e,exceptions,15
+udr_shim-900e,hold_slack_ns,0.014087
+udr_shim-900e,max_delays_ns,11.111
+udr_shim-900e,period_ns,1.111
+udr_shim-900e,power_mw,210.825
+udr_shim-900e,setup_slack_ns,0.007114
+udr_shim-900e,synth_cells,18385
+udr_shim-900e,timed_endpoints,33707
+udr_shim-900e,wire_length_um,645831
 udr_shim-eco,bench_ack_rate_pct,100
 udr_shim-eco,bench_send_latency_cycles,9
 udr_shim-eco,bench_send_rate_pct,100
