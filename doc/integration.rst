@@ -38,6 +38,8 @@ scan shift     both clocks at 100 MHz with ``scan_en`` high
 
 Both clocks must run while either reset is asserted. Each reset enters only the two-flop synchronizer of its own domain, and the ready outputs fall from flops, so no port carries a path from a reset port. Either reset may come alone, and ``rst_n`` and ``presetn`` may come from different reset controllers. No sequencing between them is needed, at power-up either (revision D needs an overlap at power-up, section Revision D). After ``rst_n`` rises the block clears its tables and holds ``snd_req_ready`` and ``ack_ready`` low for at most 300 cycles. What the ports show during and after each reset is given in the interface specification, section Resets.
 
+A four-state gate-level simulation of the block must start the timestamp, the insertion counts and their check copies from known values in which each register and its copy disagree, for example by starting every flop at 0 (specification, section Timestamp and sweeper). No reset sets them, so from an unknown start they stay unknown, and the readies, the send results and the retransmits become unknown after the first insertions.
+
 The clock tree of each level is built inside the block. The clock latency from ``clk`` and ``pclk`` to the block's registers is given at each corner by the block's timing models (their clock tree path arcs).
 
 Port timing

@@ -244,7 +244,7 @@ Because ``now[11:5]`` wraps after 128 age units and AGE_LIMIT is at most 63, a s
 
 No reset clears ``now`` or a shard's insertion count. A core reset, an APB reset or both together leave both as they are. ``now`` holds while the core is in reset and counts on from the release, through the table clear, at the TICK that the core holds (the reset value until the first configuration transfer). The insertion count holds as well, since no insertion happens in reset. Every shard's first-PSN sequence (section Send) therefore resumes where it stopped. The tables are empty after a core reset and deadlines and ages are relative to ``now``, so the held timestamp changes nothing else. ``sweep_ptr`` restarts at 0, and the first sweep is issued one interval after every shard has finished its table clear.
 
-After power-up both registers start at 0 all the same. No reset input tells power-up apart from a later reset, so each of them has a check copy beside it, with no reset, that holds its complement (``time_check`` in ``udr_sweeper``, 12 bits, and ``insert_check`` in each ``udr_shard_update``, 24 bits). The copy is written with its register while the two agree. At a ``clk`` edge at which the level's reset is asserted (the core reset in the top, the shard's reset in a shard), a register and copy that disagree are set to 0 and to all ones. The first reset after power-up finds them apart and clears, and every later reset finds them together and keeps the value. A random power-up state agrees by chance with a probability of 2^-12 for the timestamp and 2^-24 for a count, and that register then starts from an arbitrary value, which is harmless because nothing was handed out before power-up. In four-state simulation an unknown copy takes the clear branch too, because the simulator treats an unknown condition as false, so the simulation starts from 0 as silicon does when the two disagree.
+After power-up both registers start at 0 all the same. No reset input tells power-up apart from a later reset, so each of them has a check copy beside it, with no reset, that holds its complement (``time_check`` in ``udr_sweeper``, 12 bits, and ``insert_check`` in each ``udr_shard_update``, 24 bits). The copy is written with its register while the two agree. At a ``clk`` edge at which the level's reset is asserted (the core reset in the top, the shard's reset in a shard), a register and copy that disagree are set to 0 and to all ones. The first reset after power-up finds them apart and clears, and every later reset finds them together and keeps the value. A random power-up state agrees by chance with a probability of 2^-12 for the timestamp and 2^-24 for a count, and that register then starts from an arbitrary value, which is harmless because nothing was handed out before power-up. RTL simulated in four states starts both from 0 too, since an unknown copy makes the condition unknown and the simulator takes the clear branch. A netlist simulated in four states does not: there the condition is a select in the logic ahead of the register's flops, between 0 and the register's next value, which is unknown as well, and an unknown select between them gives an unknown value. The timestamp, the insertion counts and their check copies then stay unknown through every reset until they are given values (integration notes, section Clocks and resets).
 
 A check copy recognizes power-up and nothing else. An upset that changes a register or its copy while power is on makes the next reset of that level clear the register, and the bound of section Send does not span that reset. A scan test leaves both as its patterns left them, so the first reset after the test clears unless the patterns left a register and its copy in agreement.
 
